@@ -1,0 +1,24 @@
+# Yerupaja-WFB build, checks and sign-off
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF := signoff run
+
+.PHONY: ci bench-slice bench-top early-slice early-top signoff
+ci:
+	bash scripts/run_ci.sh
+
+# FUNCTION
+bench-slice:
+	$(SIGNOFF) signoff/wfb_slice.toml --only lock,design,bench
+bench-top:
+	$(SIGNOFF) signoff/wfb_top.toml --only lock,design,bench
+
+# CONSTRAINTS BEFORE ROUTING
+early-slice: slice-place
+	$(SIGNOFF) signoff/wfb_slice.toml --early build/flow/wfb_slice/3_place.odb
+early-top: top-synth
+	$(SIGNOFF) signoff/wfb_top.toml --early build/flow/wfb_top/1_synth.v

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row
+gives the failing case, its severity, the fix now in the plan and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``), and model properties by their model.
+Rows 13 to 17 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - With reads and writes alternating, each record also needs a descriptor read for its launch
+       word, and the single-ported descriptor limits the ring to two thirds of an access per cycle.
+     - serious
+     - The descriptor is accessed only with the ring. A mask and tag FIFO in step with the staging
+       FIFOs gives the launch word in the ring-write cycle; otherwise a launch fetch takes a cycle.
+     - ``test=workload`` (``ring_records_per_kcycle``, goal 1,000), ``test=stall`` (fetch after a
+       long stall)
+   * - 2
+     - With a high-water mark of 250, six records spill while producers take two freed slots; the
+       fifth refill finds no slot behind a head that sits on an unlaunched record.
+     - serious
+     - Any free slot can be allocated, launch order follows a launch pointer that stops at pending
+       or waiting slots, and producers may not take the last four free slots while any record is
+       spilled.
+     - Murphi message model (deadlock), ``test=stall`` (more than four spilled, then resume)
+   * - 3
+     - A parity error injected into a record that then spills is lost, because fill computed fresh
+       parity.
+     - serious
+     - Spill reads the raw stored words with parity, the spine and the metadata beat carry the 64
+       parity bits, and fill writes them back unchanged.
+     - ``test=parity`` (inject, spill, refill, expect ``cons_error``)
+   * - 4
+     - With consumer reads every cycle the staging write waits, and a newer record is launched and
+       read before its data is written.
+     - serious
+     - A record stays pending until its ring write is granted, and only waiting records are
+       launched or spilled.
+     - Murphi ring pipeline model, ``test=random`` (reads every cycle with producer traffic)
+   * - 5
+     - With the consumer stalled, released data leaves with a later read's mask and tag.
+     - minor
+     - The top has a return buffer for valid, mask and tag of the slices' depth, under the same
+       credits, and ``cons_error`` comes from each slice with its data.
+     - ``test=random`` (random ``cons_ready`` with reads in flight)
+   * - 6
+     - The dispatcher holds a record on the launch port, the spill trigger takes it and its slot
+       is reused. A 65th spill overwrites image 0.
+     - serious
+     - A queued record counts as launched. Spill takes only the waiting record at the launch
+       pointer, and stops while 64 images are outstanding.
+     - Murphi ring pipeline model, ``test=stall`` (launch held across the trigger, 64-image limit)
+   * - 7
+     - ``rst_n`` falls between edges and handshakes complete at the next edge, so transfers are
+       accepted and lost.
+     - serious
+     - The asynchronously asserted reset synchronizer output forces every ready and valid output
+       of the core low, and the slices reset in the same cycle as the top.
+     - reset runs (``test=reset_core``, ``test=reset_both``), four-state simulation after reset
+   * - 8
+     - A register read acknowledged by the core is in the ``reg_clk`` synchronizer when ``rst_n``
+       clears the read data, and the master takes the reset value.
+     - serious
+     - A core reset also holds the ``reg_clk`` side in reset, and ``reg_rdata`` is held in a
+       ``reg_clk`` register. Each reset has a stated minimum length.
+     - ``test=reset_reg`` (``rst_n`` in each cycle of a register transfer)
+   * - 9
+     - Sign-off adds the macro estimates to the fakeram clock-pin energy and counts the macros
+       about 3.4 times.
+     - serious
+     - The flow and sign-off read run-time copies of the three fakeram Liberty files without
+       internal power, and the estimates are given as each macro's whole power.
+     - power check's macro figure at each level, recorded in runs/
+   * - 10
+     - With offset bump rows, a vertical M9 strap under a column is of one net, so each rail keeps
+       half its bumps.
+     - serious
+     - VDD and VSS columns alternate every 25 um, both bumps of a column are of one net, and each
+       column has an M9 strap of its own net.
+     - top drop analysis fed at every bump, floorplan check script
+   * - 11
+     - The staging pair stacked with the descriptor needs 88.8 um in an 85 um region, and turning
+       the staging macros leaves no register channel.
+     - serious
+     - The staging pair faces across a 20 um channel against the south edge, with the descriptor
+       beside it, about 103 um wide.
+     - top floorplan run and picture, floorplan check script
+   * - 12
+     - The parts add to about 715 um, 7.3:1 at 98 um, not 6:1.
+     - minor
+     - The height stays under 100 um and utilization at 52%, and the length follows. The documents
+       report the aspect that the floorplan gives.
+     - floorplan run figures in runs/ and the README
+   * - 13
+     - All slots launched and the dispatcher stalled; consumers free slots 10, 20, then 15. The
+       free-slot search from 21 wraps and puts the third record at 15, so it launches and spills
+       before the second.
+     - serious
+     - While any record is pending or waiting, the producer's search stops at the launch pointer
+       and ``prod_ready`` falls there. Refills may use any free slot.
+     - Murphi ring pipeline model (wraparound), ``test=random`` (that sequence)
+   * - 14
+     - After one dispatcher stall every later record needs a launch fetch, which ranks below
+       producer writes, so the ring stays at two thirds of an access per cycle.
+     - serious
+     - A launch fetch outranks the staging write when the launch queue has room, so a backlog
+       drains and records written at the head of the order take their launch word from the mask
+       and tag FIFO again.
+     - Murphi ring pipeline model (backlog drains), ``test=stall`` (throughput after a stall)
+   * - 15
+     - BIST starts with the ring empty while a spilled record is held only in the staging SRAMs,
+       and March C- destroys it.
+     - serious
+     - BIST starts only when the ring is empty and nothing is spilled, being spilled or refilled,
+       and no LSU beat or acknowledgement is outstanding. Otherwise ``BIST_STATUS.REFUSED`` is
+       set.
+     - ``test=bist`` (refused start with a spilled record and with traffic)
+   * - 16
+     - LSU responses to a fill requested before a core reset are taken as the first beats of the
+       next fill.
+     - serious
+     - The interface note makes ``rst_n`` the LSU port's reset: the LSU drops the buffer's
+       outstanding transactions, and sends nothing for them after release. An unexpected
+       acknowledgement or fill beat is ignored and flagged in ``ERROR.LSU_PROTOCOL``.
+     - reset runs with an LSU model that obeys the rule, ``test=regs`` (unexpected beat flagged)
+   * - 17
+     - The 48-bit spill base needs two register writes; a spill between them, or a base change
+       with images outstanding, sends records to unrelated memory.
+     - serious
+     - ``CTRL.SPILL_EN`` is cleared by reset. Base writes take effect only while it is clear and
+       nothing is spilled or in flight, and are otherwise ignored and flagged.
+     - ``test=regs`` (base writes ignored while enabled or busy)

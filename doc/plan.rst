@@ -1,0 +1,313 @@
+Plan
+====
+
+The wave forwarding buffer lets a producer kernel's output records feed consumer waves on the same
+shader core without a round trip to memory. It keeps up to 256 records of 1,024 data bits in a
+ring, does one record write or read per cycle at 1.0 GHz, announces records to the dispatcher in
+arrival order, and spills the oldest waiting records to memory through the load-store unit when
+the dispatcher falls behind. What is seen at the ports and registers is in the interface note.
+This note gives the structure, the pipeline, the floorplan and the clocking.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``wfb_top``
+     - one
+     - ring allocator and arbiter, descriptor SRAM, launch queue, spill and fill engine with two
+       staging SRAMs, spine registers, BIST controller, register port
+   * - ``wfb_slice``
+     - ``u_slice0`` to ``u_slice3``, west to east
+     - eight lanes: write path, staging FIFO, eight lane stores, read path, return buffer, BIST
+       collar, spine feedthrough
+
+Slice ``k`` owns lanes ``8k`` to ``8k+7``. Its 256 data bits enter and leave on the north edge
+straight above it, so only control, mask and tag travel along the strip.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - contents
+   * - ``wfb_lane_ram``
+     - ``fakeram7_256x34``, one lane of one slice
+   * - ``wfb_desc_ram``
+     - ``fakeram_256x64`` with its BIST mux and compare
+   * - ``wfb_stage_ram``
+     - ``fakeram7_64x256`` with its BIST mux and compare, two side by side as 64 x 512
+   * - ``wfb_clock_gate``
+     - ``ICGx*_ASAP7_75t_R``, test enable on ``test_mode``
+   * - ``wfb_sync``
+     - two-stage synchronizer
+   * - ``wfb_reset_sync``
+     - reset synchronizer, asynchronous assertion and synchronous release
+
+Stored words
+------------
+
+A lane store word is 34 bits: the lane's 32 data bits in 31:0, even parity of bits 15:0 in bit 32
+and even parity of bits 31:16 in bit 33. Because the macros have no write mask, each lane has a
+macro of its own. Slice ``k`` compacts its active lanes toward store 0, so store ``j`` holds the
+``j``-th active lane and stores at or above the active count are not written.
+
+The descriptor word of a slot is 64 bits: mask in 31:0, tag in 55:32, spill state in 57:56 (0
+written by a producer, 2 written by a fill) and image index in 63:58.
+
+Read pipeline
+-------------
+
+Edges are counted from the request transfer at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top
+     - slice
+   * - 1
+     - arbiter grants the read; command register loaded; descriptor captures the address
+     -
+   * - 2
+     - descriptor mask and tag registered
+     - command register loaded (E)
+   * - 3
+     - mask slice sent
+     - lane stores capture the address; mask registered
+   * - 4
+     -
+     - lane store data registered beside each macro pair
+   * - 5
+     -
+     - parity check and lane expansion registered
+   * - 6
+     - valid, mask and tag enter the top return buffer
+     - data and errors enter the slice return buffer; ``cons_valid`` high
+   * - 7
+     - earliest response transfer
+     -
+
+The latency is seven cycles against the specification's eight. We keep the eighth stage in
+reserve for the far slices' command path and the hot-spot read path.
+
+The response channel can stall, so each slice has an eight-entry return buffer for its data and
+error bits, and the top has one of the same depth for valid, mask and tag. ``cons_ready`` is fanned
+out from its port to every slice, so all five buffers pop at the same edge. The top issues a read
+only against a credit. A credit is taken at the grant (edge 1) and returned at the response
+transfer (edge 7 at the earliest), so it is used for seven cycles, and eight credits sustain one
+read per cycle with a consumer that is always ready.
+
+Slice command interface
+-----------------------
+
+The top drives one command bus to all four slices from registers in the top region. A slice
+samples it at its input registers, so the north-band crossing has a whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``cmd_accept``, ``cmd_accept_mask[7:0]``
+     - a producer record was accepted; the slice's mask bits
+   * - ``cmd_inject[3:0]``
+     - with ``cmd_accept``: [3] invert the low-half parity of lane [2:0] of this slice
+   * - ``cmd_op[2:0]``, ``cmd_addr[7:0]``
+     - ring operation and slot (or BIST address)
+   * - ``cmd_bist_data``
+     - with a BIST operation: the data background bit
+   * - ``cmd_read_mask[7:0]``, ``cmd_read_bad``
+     - one cycle after a ``READ``: the slice's mask bits, and whether the read is bad
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_op``
+     - name
+     - slice action, with E the edge at which the slice samples the operation
+   * - 0
+     - ``NOP``
+     -
+   * - 1
+     - ``WRITE``
+     - at E+1 the staging FIFO head is written to stores 0 to count-1 at ``cmd_addr`` and popped
+   * - 2
+     - ``READ``
+     - all eight stores read at E+1; mask sampled at E+1; data registered at E+2; checked and
+       expanded at E+3; return buffer loaded at E+4
+   * - 3
+     - ``SPILL``
+     - all eight stores read at E+1 and registered at E+2; ``spine_spill`` carries the raw words
+       in the cycle after E+2 and the top samples them at E+3
+   * - 4
+     - ``FILL``
+     - at E+1 all eight stores write ``spine_fill`` at ``cmd_addr``; the top holds ``spine_fill``
+       from E until after E+1
+   * - 5
+     - ``BIST_WRITE``
+     - at E+1 all eight stores write every bit equal to ``cmd_bist_data``
+   * - 6
+     - ``BIST_READ``
+     - all eight stores read at E+1, registered at E+2, compared with ``cmd_bist_data`` and
+       sticky fail flags set at E+3
+   * - 7
+     - ``BIST_CLEAR``
+     - fail flags cleared at E
+
+A producer record taken at edge ``h`` is registered at every slice's north port at ``h``. The top
+registers the accept at ``h`` and the slices sample ``cmd_accept`` at ``h+1``, together with the
+data that a second north register has moved along. Parity and compaction follow, and the
+compacted word enters the staging FIFO at ``h+2``. The top may therefore issue the ``WRITE`` for
+that record at the earliest so that the slices sample it at ``h+2``.
+
+The slices report to the top on ``stat_lane_error[7:0]`` with ``stat_error_valid`` (a good read's
+lane errors, after E+3) and ``stat_bist_fail[7:0]`` (sticky flags).
+
+The spine moves a whole record between the slices and the spill and fill engine in one ring
+access. Each slice has 272 bits each way, its eight raw stored words with word ``j`` at bits
+``34j+33:34j``. ``u_slice1`` and ``u_slice2`` also pass their outer neighbour's 544 spine bits
+through combinational feedthroughs, and the outer slices tie theirs off.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``wfb_top``
+     - the slices, the units below, reset synchronizers and the reset gating of ready and valid
+       outputs
+   * - ``wfb_ring``
+     - slot states, allocation and launch pointers, free-slot finder, fill reserve, mask and tag
+       FIFO, staging FIFO accounting, ring arbiter, command broadcast, read credits, descriptor
+       pipeline, spill trigger
+   * - ``wfb_launch_queue``
+     - four launch words to the dispatcher
+   * - ``wfb_return_buffer``
+     - eight entries of valid, mask and tag
+   * - ``wfb_spill_engine``
+     - spill capture, staging SRAMs, image index, LSU spill and fill sequencing, fill record
+       register driving the spine
+   * - ``wfb_bist_ctrl``
+     - March C- sequencer for all 35 macros
+   * - ``wfb_regs``
+     - register file in the ``clk`` domain
+   * - ``wfb_reg_port``
+     - four-phase handshake, synchronizers and the ``reg_clk`` side
+
+Slot states are held in flops, three bits per slot. The ring arbiter grants one access per cycle
+in the order consumer read, fill write, spill read, launch fetch, staging write, BIST. A launch
+fetch is wanted only when the launch queue has room and the record at the launch pointer is
+waiting.
+
+Spill and fill engine interface
+-------------------------------
+
+``wfb_ring`` and ``wfb_spill_engine`` meet on these signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``spill_room``
+     - engine
+     - a spill read may be granted in this cycle
+   * - ``spill_capture``
+     - ring
+     - the spine carries a spilled record in this cycle, with ``spill_mask`` and ``spill_tag``
+   * - ``fill_pending``
+     - engine
+     - a refilled record waits in the fill register, with ``fill_mask`` and ``fill_tag``
+   * - ``fill_grant``
+     - ring
+     - the fill write was granted at the end of this cycle; the fill register holds its words for
+       three more cycles
+   * - ``fill_enable``
+     - ring
+     - the launch queue is not full, so a fill request may be issued
+   * - ``spilled_count``
+     - engine
+     - records captured and not yet written back
+   * - ``spill_busy``
+     - engine
+     - any record or LSU transaction in the engine
+
+``spill_room`` is a one-cycle pulse, and the engine does not see the grant. A spill read granted in
+a cycle with ``spill_room`` must reach ``spill_capture`` within six cycles, and the ring captures it
+four cycles after the grant. Pulses are at least eight cycles apart, so a spill takes at most one
+ring cycle in eight.
+
+The staging SRAMs are addressed as {fill side, image buffer (3 bits), beat (2 bits)}, and word 3 of
+each image is unused. Their single port is shared in the order fill-beat write, fill read, spill
+readout, captured-record write.
+
+Derived sizes
+-------------
+
+* Return buffer and credits: eight, from the seven cycles that a credit is in use.
+* Launch queue: four words, which covers the two cycles from a launch to the queue's ready.
+* Fill reserve: four slots, one for each fill that can be written while the dispatcher is
+  stalled, so a full ring cannot block a refill.
+* Staging buffer: 64 words of 512 bits, eight spill images and eight fill images of four words.
+
+Protocol model checking
+-----------------------
+
+We model-checked slot allocation, launch, spill and fill before the spill and fill RTL was
+written, with two Murphi models that ``make model`` runs with rumur.
+
+* ``model/protocol.m`` has the producer, the buffer, the dispatcher, two consumers and the LSU
+  exchanging messages. A message that the receiving state does not expect is an error.
+* ``model/ring.m`` steps the top's ring arbiter and its tables one cycle at a time: slot states,
+  allocation and launch pointers, staging FIFO, mask and tag FIFO, launch queue, spill images and
+  fill register, with only the stalls and bypasses stated here.
+
+Both use four slots, a fill reserve of one and two spill images, the smallest size at which the
+requests collide. They check slot ownership, the record that each consumer reads, launch in arrival
+order with spilled records first, and that the buffer can always drain. The ring model also checks
+that no record is launched, read or spilled before its ring write, that a queued record is never
+spilled, that the out-of-order frees of the wraparound case keep arrival order, and that a backlog
+left by a dispatcher stall drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - run time (2 threads)
+   * - ``protocol.m``
+     - 3,534,536
+     - 114 s
+   * - ``ring.m``
+     - 271,071
+     - 54 s
+
+The models found two faults in the protocol as first written, and the rules above include the
+fixes.
+
+* A fill write could take the free slot that a producer transfer was given at the same edge. A
+  fill now takes any free slot but that one. The reserve guarantees that one exists, because a
+  producer is only accepted while more than the reserve is free.
+* With a short spill delay the trigger kept sending the oldest waiting record through memory while
+  the dispatcher was taking launches, so the ring never returned to one access per record. A spill
+  now starts only while the launch queue is full.
+
+They also showed that a launch fetch must rank above the staging write: with the opposite order the
+backlog does not drain while producers are busy. A read of a slot that is not queued takes its ring
+grant and changes nothing. Each counterexample is a bench case.
+
+The models leave out reset, BIST, the register port, data and parity, read latency and credits,
+and changes of ``SPILL_EN`` during a run. Ring accesses take effect at their grant, which holds
+because every access reaches the lane stores at the same stage. The drain property was checked
+with an LSU that answers every cycle, and we take as given that ``rst_n`` also cancels the LSU's
+outstanding transactions.

@@ -1,0 +1,97 @@
+# Included by the top-level Makefile, from the project's root.
+
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_ROOT := $(abspath .)
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+KIT_BUILD := $(PROJECT_ROOT)/build/kit
+FLOW_THREADS ?= 4
+
+# KIT COPIES
+KIT_MACROS := fakeram7_256x34 fakeram_256x64 fakeram7_64x256
+KIT_LIBS := $(KIT_MACROS:%=$(KIT_BUILD)/lib/%.lib)
+
+.PHONY: kit-libs
+kit-libs: $(KIT_LIBS)
+
+$(KIT_LIBS) &: scripts/macro_libs.tcl
+	tclsh scripts/macro_libs.tcl $(KIT_BUILD)/lib $(KIT_MACROS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)
+
+# SLICE SOURCES
+STAGE_DEPTH ?= 4
+SLICE_DESIGN := designs/wfb_slice.json
+SLICE_RTL := $(abspath $(if $(wildcard $(SLICE_DESIGN)),\
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN)),\
+  $(wildcard rtl/*.sv)))
+
+SLICE_DIR := $(FLOW_BUILD)/wfb_slice
+SLICE_CONFIG := $(PROJECT_ROOT)/flow/wfb_slice/config.mk
+
+# The platform assigns DONT_USE_CELLS with '=', so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_CONFIG) \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  SLICE_RTL="$(SLICE_RTL)" \
+  STAGE_DEPTH=$(STAGE_DEPTH) \
+  DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+  WORK_HOME=$(SLICE_DIR) \
+  RESULTS_DIR=$(SLICE_DIR) \
+  LOG_DIR=$(SLICE_DIR)/logs \
+  REPORTS_DIR=$(SLICE_DIR)/reports \
+  OBJECTS_DIR=$(SLICE_DIR)/objects \
+  NUM_CORES=$(FLOW_THREADS)
+
+# STAGE KEYS
+# A stage runs again only when the hash of its inputs changes: the previous
+# stage's key, its own files and the settings named on the command line.
+# $(1) stage, $(2) previous key, $(3) files, $(4) result, $(5) command
+define run_stage
+	@mkdir -p $(SLICE_DIR)
+	@key=$$( { cat $(2) /dev/null; cat $(3); echo '$(SLICE_ORFS)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(SLICE_DIR)/$(1).key ] && [ -f $(4) ] && [ "$$(cat $(SLICE_DIR)/$(1).key)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(4)"; \
+	else \
+	  rm -f $(SLICE_DIR)/$(1).key; \
+	  start=$$(date +%s); \
+	  $(5) && echo $$key > $(SLICE_DIR)/$(1).key && \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(SLICE_DIR)/$(1).time; \
+	fi
+endef
+
+SLICE_SYNTH_INPUTS := $(SLICE_RTL) $(KIT_BUILD)/lib/fakeram7_256x34.lib \
+  constraints/wfb_slice.func.sdc $(SLICE_CONFIG) flow/flow.mk
+SLICE_FLOORPLAN_INPUTS := flow/lib/scan.tcl flow/lib/pins.tcl \
+  $(addprefix flow/wfb_slice/,floorplan.tcl pdn.tcl pins.tcl)
+SLICE_PLACE_INPUTS := flow/lib/scan.tcl flow/wfb_slice/place.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-image
+slice-synth: kit-libs
+	$(call run_stage,1_synth,,$(SLICE_SYNTH_INPUTS),$(SLICE_DIR)/1_synth.odb,\
+	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+slice-floorplan: slice-synth
+	$(call run_stage,2_floorplan,$(SLICE_DIR)/1_synth.key,$(SLICE_FLOORPLAN_INPUTS),$(SLICE_DIR)/2_floorplan.odb,\
+	  $(SLICE_ORFS) do-floorplan)
+
+slice-place: slice-floorplan
+	$(call run_stage,3_place,$(SLICE_DIR)/2_floorplan.key,$(SLICE_PLACE_INPUTS),$(SLICE_DIR)/3_place.odb,\
+	  $(SLICE_ORFS) do-place)
+
+# PLACED REVIEW
+slice-report: slice-place
+	$(call run_stage,3_report,$(SLICE_DIR)/3_place.key,flow/wfb_slice/report_place.tcl,$(SLICE_DIR)/reports/3_place_timing.rpt,\
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/wfb_slice/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+
+slice-check: slice-place
+	CHECK_DB=$(SLICE_DIR)/3_place.odb CHECK_CONFIG=$(SLICE_CONFIG) \
+	  openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+slice-image: slice-place
+	$(call run_stage,3_image,$(SLICE_DIR)/3_place.key,flow/lib/layout_image.py,$(FLOW_BUILD)/wfb_slice_placed.png,\
+	  echo 'read_db $(SLICE_DIR)/3_place.odb; write_def $(SLICE_DIR)/3_place.def; exit' | openroad -no_splash && \
+	  LAYOUT_DEF=$(SLICE_DIR)/3_place.def LAYOUT_PNG=$(FLOW_BUILD)/wfb_slice_placed.png \
+	  LAYOUT_LEFS="$(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef)" \
+	  klayout -b -r flow/lib/layout_image.py)

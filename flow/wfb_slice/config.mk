@@ -1,0 +1,57 @@
+# Read by the flow's Makefile from $(FLOW_HOME). PROJECT_ROOT, SLICE_RTL and
+# STAGE_DEPTH come from flow/flow.mk.
+
+export PLATFORM = asap7
+export DESIGN_NAME = wfb_slice
+export DESIGN_NICKNAME = wfb_slice
+
+export PROJECT_ROOT
+
+KIT_LIB_DIR = $(PROJECT_ROOT)/build/kit/lib
+SLICE_FLOW = $(PROJECT_ROOT)/flow/wfb_slice
+
+# SYNTHESIS
+export VERILOG_FILES = $(SLICE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = STAGE_DEPTH $(STAGE_DEPTH)
+export SYNTH_REPEATABLE_BUILD = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# TIMING VIEWS
+export SDC_FILE = $(PROJECT_ROOT)/constraints/wfb_slice.func.sdc
+export WFB_SLICE_SDC = $(SDC_FILE)
+export WFB_SCAN_FREE = 1
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(KIT_LIB_DIR)/fakeram7_256x34.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Core 133.92 x 84.24 um (2,480 sites by 312 rows), sized to 52% at
+# placement, inside a 0.54 um ring that keeps the supply straps off the pins.
+export DIE_AREA = 0 0 135.0 85.32
+export CORE_AREA = 0.54 0.54 134.46 84.78
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,20 @@
+include = "signoff/wfb_slice.limits.toml"
+design = "designs/wfb_slice.json"
+
+[files]
+synth = "build/flow/wfb_slice/1_synth.v"
+odb = "build/flow/wfb_slice/6_final.odb"
+gds = "build/flow/wfb_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wfb_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wfb_slice.shift.sdc"]
+
+# Lane stores: run-time Liberty without internal power, so that power.macro_mw is the whole figure
+[[macro]]
+name = "fakeram7_256x34"
+lib = "build/kit/lib/fakeram7_256x34.lib"
