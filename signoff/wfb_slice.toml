@@ -18,3 +18,8 @@ sdc = ["constraints/wfb_slice.shift.sdc"]
 [[macro]]
 name = "fakeram7_256x34"
 lib = "build/kit/lib/fakeram7_256x34.lib"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/parity_low_unchecked.patch"
+fails = "bench:run/test=parity,seed=6"

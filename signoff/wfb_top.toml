@@ -28,3 +28,12 @@ lib = "build/kit/lib/fakeram_256x64.lib"
 name = "fakeram7_64x256"
 lib = "build/kit/lib/fakeram7_64x256.lib"
 model = ["macros/fakeram7_64x256.sv"]
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/staging_bit_stuck.patch"
+fails = "bench:run/test=bist,seed=4"
+
+[[fault]]
+patch = "tests/faults/parity_low_unchecked.patch"
+fails = "bench:run/test=parity,seed=6"
