@@ -109,6 +109,7 @@ package wfb_model;
     bit launch_seen;
     longint launch_seen_at;
     bit launched;
+    longint taken_at = NEVER;
     bit read_done;
     bit spilled;
     int image;
@@ -159,6 +160,7 @@ package wfb_model;
   // takes it somewhere between its last fill beat and its launch word. A read releases it after the request.
   class wfb_occupant;
     int id;
+    string name;
     longint alloc_lo;
     longint alloc_hi;
     longint free_lo = NEVER;
@@ -185,6 +187,8 @@ package wfb_model;
     // launched, not yet read, by slot
     wfb_record readable[int];
     wfb_record spill_history[$];      // spilled records whose hidden first slot can still matter
+    wfb_record taken_history[$];      // launched records in arrival order, for the allocation window
+    wfb_record last_filled;
     int next_id;
     wfb_occupant occupants[SLOTS][$];
     response_t expected[$];
@@ -252,6 +256,8 @@ package wfb_model;
       unlaunched.delete();
       readable.delete();
       spill_history.delete();
+      taken_history.delete();
+      last_filled = null;
       next_id = 0;
       foreach (occupants[slot])
         occupants[slot].delete();
@@ -304,15 +310,6 @@ package wfb_model;
     endfunction
 
     // SLOT OCCUPANCY
-    function automatic bit possibly_occupied(int slot, longint cycle, int except_id);
-      foreach (occupants[slot][i]) begin
-        wfb_occupant entry = occupants[slot][i];
-        if (entry.id != except_id && entry.alloc_lo < cycle && entry.free_hi > cycle)
-          return 1;
-      end
-      return 0;
-    endfunction
-
     function automatic bit surely_occupied(int slot, longint cycle, int except_id);
       foreach (occupants[slot][i]) begin
         wfb_occupant entry = occupants[slot][i];
@@ -322,9 +319,18 @@ package wfb_model;
       return 0;
     endfunction
 
-    function automatic void occupy(int slot, int id, longint alloc_lo, longint alloc_hi);
+    // Fails when two records surely held the slot at one time, as when a fill takes the slot of a producer record.
+    function automatic void occupy(int slot, wfb_record record, longint alloc_lo, longint alloc_hi);
       wfb_occupant entry = new;
-      entry.id = id;
+      foreach (occupants[slot][i]) begin
+        wfb_occupant other = occupants[slot][i];
+        longint both_allocated = other.alloc_hi > alloc_hi ? other.alloc_hi : alloc_hi;
+        if (other.id != record.id && both_allocated < other.free_lo)
+          fail($sformatf("%s was written into slot %0d while %s still held it (both held at cycle %0d)",
+                         record.name(), slot, other.name, both_allocated));
+      end
+      entry.id = record.id;
+      entry.name = record.name();
       entry.alloc_lo = alloc_lo;
       entry.alloc_hi = alloc_hi;
       occupants[slot].push_back(entry);
@@ -338,14 +344,6 @@ package wfb_model;
           occupants[slot][i].free_lo = request_cycle + 1;
           occupants[slot][i].free_hi = request_cycle + FREE_WINDOW;
         end
-    endfunction
-
-    // A spilled record held a slot that the ports never show, so slot checks near it are skipped.
-    function automatic bit hidden_occupant(longint cycle);
-      foreach (spill_history[i])
-        if (spill_history[i].accepted < cycle && spill_history[i].spilled_at + FREE_WINDOW > cycle)
-          return 1;
-      return 0;
     endfunction
 
     function automatic bit record_spilled_at(longint cycle);
@@ -374,20 +372,41 @@ package wfb_model;
     endfunction
 
     // ALLOCATION RULE
+    function automatic int ring_distance(int from, int to);
+      return (to - from + SLOTS) % SLOTS;
+    endfunction
+
+    // The launch queue holds the oldest records not yet taken by the dispatcher, so an older record with
+    // QUEUE_WORDS or more untaken records ahead of it was still pending or waiting when this one was accepted.
+    // Spilled records are passed over because their first slot is never shown.
+    function automatic wfb_record oldest_waiting(wfb_record record);
+      int ahead = 0;
+      foreach (taken_history[i]) begin
+        wfb_record older = taken_history[i];
+        if (older.id < record.id && older.taken_at >= record.accepted) begin
+          if (ahead >= QUEUE_WORDS && !older.spilled)
+            return older;
+          ahead++;
+        end
+      end
+      return null;
+    endfunction
+
     function automatic void check_allocation(wfb_record record, int slot, longint cycle);
       longint accepted = record.accepted;
+      wfb_record boundary;
       while (spill_history.size() > 0 && spill_history[0].spilled_at + FREE_WINDOW <= accepted &&
              spill_history[0].filled_at < accepted)
         void'(spill_history.pop_front());
       if (surely_occupied(slot, accepted, record.id))
         fail($sformatf("%s was given slot %0d, which was still held when the record was accepted at cycle %0d",
                        record.name(), slot, accepted));
-      if (pointer_known && !hidden_occupant(accepted)) begin
+      boundary = oldest_waiting(record);
+      if (pointer_known) begin
         total_allocation_checks++;
-        for (int candidate = pointer; candidate != slot; candidate = (candidate + 1) % SLOTS)
-          if (!possibly_occupied(candidate, accepted, record.id))
-            fail($sformatf("%s was given slot %0d, but slot %0d was free and lies first at or after the allocation pointer %0d (accepted at cycle %0d)",
-                           record.name(), slot, candidate, pointer, accepted));
+        if (boundary != null && ring_distance(pointer, slot) >= ring_distance(pointer, boundary.slot))
+          fail($sformatf("%s was given slot %0d at cycle %0d, but from the allocation pointer %0d only slots before slot %0d of the older waiting %s qualify",
+                         record.name(), slot, accepted, pointer, boundary.slot, boundary.name()));
       end
       if (record_spilled_at(accepted)) begin
         int held = 0;
@@ -429,14 +448,12 @@ package wfb_model;
       if (record.spilled) begin
         if (record.filled_at >= cycle)
           fail($sformatf("launch word of spilled %s appeared before its three fill beats were taken", record.name()));
-        if (surely_occupied(slot, record.filled_at, record.id) && surely_occupied(slot, cycle, record.id))
-          fail($sformatf("refilled %s was written into slot %0d, which was held", record.name(), slot));
-        occupy(slot, record.id, record.filled_at, cycle);
+        occupy(slot, record, record.filled_at, cycle);
         // the record's first slot was never shown, so the allocation pointer is lost
         pointer_known = 0;
       end else begin
         check_allocation(record, slot, cycle);
-        occupy(slot, record.id, record.accepted, record.accepted);
+        occupy(slot, record, record.accepted, record.accepted);
       end
       record.slot = slot;
       record.launch_seen = 1;
@@ -448,6 +465,10 @@ package wfb_model;
       launch_seen(word, cycle);
       record = unlaunched.pop_front();
       record.launched = 1;
+      record.taken_at = cycle;
+      taken_history.push_back(record);
+      while (taken_history.size() > 2 * SLOTS)
+        void'(taken_history.pop_front());
       if (!record.read_done)
         readable[record.slot] = record;
       count_launches++;
@@ -455,8 +476,9 @@ package wfb_model;
     endfunction
 
     // BAD READ CANDIDATES
-    // A slot is surely bad when no known record holds it and allocation cannot reach it within the horizon:
-    // unrevealed records and new ones take free slots in ring order from the allocation pointer.
+    // A slot is surely bad when no known record holds it and no record whose slot is not yet shown can be in
+    // it. Such a record took a free slot at its accept, and a record accepted later reaches the launch queue
+    // no earlier than three edges after its accept, so it cannot make a read granted before then good.
     function automatic bit held_by_known(int slot);
       if (readable.exists(slot))
         return 1;
@@ -466,26 +488,37 @@ package wfb_model;
       return 0;
     endfunction
 
-    function automatic bit certainly_bad(int slot, int horizon);
-      int unseen = 0;
-      int passed = 0;
-      int candidate;
-      if (!pointer_known || held_by_known(slot))
+    function automatic bit certainly_bad(int slot);
+      if (held_by_known(slot))
         return 0;
       foreach (unlaunched[i])
         if (!unlaunched[i].launch_seen) begin
           if (unlaunched[i].spilled)
             return 0;
-          unseen++;
+          if (!surely_occupied(slot, unlaunched[i].accepted, unlaunched[i].id))
+            return 0;
         end
-      candidate = pointer;
-      for (int step = 0; step < SLOTS && passed < unseen + horizon; step++) begin
-        if (candidate == slot)
-          return 0;
-        if (!held_by_known(candidate))
-          passed++;
-        candidate = (candidate + 1) % SLOTS;
-      end
+      return 1;
+    endfunction
+
+    function automatic int find_bad_slot();
+      int start = random_below(SLOTS);
+      for (int step = 0; step < SLOTS; step++)
+        if (certainly_bad((start + step) % SLOTS))
+          return (start + step) % SLOTS;
+      return -1;
+    endfunction
+
+    // Repeats the judgement at the request transfer, for records accepted since the slot was picked.
+    function automatic bit still_bad(int slot, longint cycle);
+      foreach (unlaunched[i])
+        if (!unlaunched[i].launch_seen) begin
+          if (unlaunched[i].spilled && unlaunched[i].filled_at != NEVER)
+            return 0;
+          if (!unlaunched[i].spilled && unlaunched[i].accepted <= cycle - 2 &&
+              !surely_occupied(slot, unlaunched[i].accepted, unlaunched[i].id))
+            return 0;
+        end
       return 1;
     endfunction
 
@@ -521,6 +554,8 @@ package wfb_model;
         if (entry.error != 0)
           count_parity++;
       end else begin
+        if (!still_bad(slot, cycle))
+          fail($sformatf("bench error: the read of slot %0d at cycle %0d came too late to be judged bad", slot, cycle));
         entry.bad = 1;
         entry.id = -1;
         entry.data = '0;
@@ -685,6 +720,7 @@ package wfb_model;
       if (record.fill_beats == 3) begin
         void'(fill_outstanding.pop_front());
         record.filled_at = cycle;
+        last_filled = record;
         image_live[record.image] = 0;
         count_fills++;
         total_fills++;

@@ -19,6 +19,13 @@ sdc = ["constraints/wfb_slice.shift.sdc"]
 name = "fakeram7_256x34"
 lib = "build/kit/lib/fakeram7_256x34.lib"
 
+# POWER
+# The workload run prints the bounds of its saturated and power-virus phases.
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/faults/parity_low_unchecked.patch"

@@ -29,6 +29,13 @@ name = "fakeram7_64x256"
 lib = "build/kit/lib/fakeram7_64x256.lib"
 model = ["macros/fakeram7_64x256.sv"]
 
+# POWER
+# The workload run prints the bounds of its saturated and power-virus phases.
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/faults/staging_bit_stuck.patch"

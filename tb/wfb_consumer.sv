@@ -84,9 +84,10 @@ module wfb_consumer
         if (model.readable.exists(forced_slots[0]))
           slot = forced_slots.pop_front();
       end else if (request_percent > 0 && chance(request_percent)) begin
+        // a bad read only with credits to spare, so that it is granted before new records can be queued
         if (bad_percent > 0 && chance(bad_percent)) begin
           automatic int candidate = random_below(SLOTS);
-          if (model.certainly_bad(candidate, 64))
+          if (model.expected.size() <= 4 && model.certainly_bad(candidate))
             slot = candidate;
         end else begin
           slot = pick_good();

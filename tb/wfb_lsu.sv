@@ -25,6 +25,7 @@ module wfb_lsu
   int fill_delay_max = 8;
   int fill_valid_percent = 100;
   bit hold_fills = 0;
+  int fill_beat_budget = -1;        // fill beats still to send, negative for no limit
   bit stray_ack = 0;                // one acknowledgement with no beat outstanding
   bit stray_fill = 0;               // one fill beat with no request outstanding
 
@@ -95,6 +96,8 @@ module wfb_lsu
       end
 
       if (fill_taken) begin
+        if (fill_beat_budget > 0)
+          fill_beat_budget--;
         void'(fill_beat_addr.pop_front());
         void'(fill_beat_due.pop_front());
         lsu_fill_valid = 0;
@@ -110,7 +113,7 @@ module wfb_lsu
           lsu_fill_valid = 1;
           stray_fill_on = 1;
           stray_fill = 0;
-        end else if (!hold_fills && fill_beat_addr.size() > 0 && fill_beat_due[0] <= now + 1 &&
+        end else if (!hold_fills && fill_beat_budget != 0 && fill_beat_addr.size() > 0 && fill_beat_due[0] <= now + 1 &&
                      chance(fill_valid_percent)) begin
           automatic longint addr = longint'(fill_beat_addr[0]);
           lsu_fill_data = memory.exists(addr) ? memory[addr] : '0;

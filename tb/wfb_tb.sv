@@ -350,6 +350,7 @@ module wfb_tb;
     lsu.fill_valid_percent = 100;
     lsu.hold_acks = 0;
     lsu.hold_fills = 0;
+    lsu.fill_beat_budget = -1;
   endtask
 
   task automatic back_pressure(int percent);
@@ -427,6 +428,36 @@ module wfb_tb;
     end
   endtask
 
+  // Polls STATUS under traffic until no record is waiting and returns the cycles that took.
+  task automatic wait_no_waiting(int limit, string what, output int waited);
+    logic [31:0] status;
+    longint began = scoreboard.next_edge;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[17:9] == 0)
+        break;
+      if (scoreboard.next_edge - began > limit)
+        fail($sformatf("%s: STATUS still showed %0d waiting records %0d cycles after the dispatcher resumed (the backlog must drain)",
+                       what, status[17:9], scoreboard.next_edge - began));
+    end
+    waited = int'(scoreboard.next_edge - began);
+  endtask
+
+  // Counts ring records (producer writes, reads, spills and fills) over the next cycles edges.
+  task automatic open_window(longint cycles);
+    scoreboard.window_accepts = 0;
+    scoreboard.window_reads = 0;
+    scoreboard.window_spills = 0;
+    scoreboard.window_fills = 0;
+    scoreboard.window_from = scoreboard.next_edge + 1;
+    scoreboard.window_to = scoreboard.window_from + cycles;
+  endtask
+
+  function automatic longint window_total();
+    return scoreboard.window_accepts + scoreboard.window_reads + scoreboard.window_spills +
+           scoreboard.window_fills;
+  endfunction
+
   task automatic read_slot(int slot);
     consumer.forced_slots.push_back(slot);
     while (!consumer.idle())
@@ -434,8 +465,8 @@ module wfb_tb;
   endtask
 
   task automatic bad_read(int slot);
-    if (!model.certainly_bad(slot, 64))
-      fail($sformatf("bench error: slot %0d is not surely unlaunched", slot));
+    if (slot < 0 || !model.certainly_bad(slot))
+      fail($sformatf("bench error: slot %0d is not surely free of queued records", slot));
     consumer.bad_slots.push_back(slot);
     while (!consumer.idle())
       @(posedge drive_tick);

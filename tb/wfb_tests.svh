@@ -1,62 +1,60 @@
 // WORKLOAD
-// Every lane is written and read on alternate cycles with toggling data. The dispatcher stalls once a period,
-// so records wait and spill through both staging SRAMs, and the producer then pauses while they refill.
-task automatic workload_pattern(int period, int stall, int pause, longint end_edge);
-  while (scoreboard.next_edge < end_edge) begin
-    dispatcher.stall = 1;
-    wait_edges(stall);
-    dispatcher.stall = 0;
-    producer.offer_percent = 0;
-    wait_edges(pause);
-    producer.offer_percent = 100;
-    wait_edges(period - stall - pause);
-  end
-endtask
-
+// Every lane is written and read on alternate cycles with toggling data. The steady phase keeps the dispatcher
+// ready. The power-virus phase adds dispatcher stalls, so records spill and refill through both staging SRAMs.
 task automatic test_workload();
-  longint window = 3200;
+  longint steady = 2000;
+  longint virus = 2400;
+  int period = 600;
+  int stall = 150;
+  realtime power_from;
   longint records;
-  int high_water = 40;
-  int delay = 4;
-  int period = 1600;
-  int stall = 60;
-  int pause = 400;
-  if ($value$plusargs("high_water=%d", high_water))
-    ;
-  if ($value$plusargs("spill_delay=%d", delay))
-    ;
   if ($value$plusargs("stall_period=%d", period))
     ;
   if ($value$plusargs("stall_length=%d", stall))
     ;
-  if ($value$plusargs("pause=%d", pause))
-    ;
   start();
   write_register(REG_SPILL_BASE_LO, 32'h3C5A_9600);
   write_register(REG_SPILL_BASE_HI, 32'h0000_00A5);
-  configure_spill(high_water, delay, 1);
+  configure_spill(32, 4, 1);
   ports_open();
   lsu.ack_delay_max = 2;
   lsu.fill_delay_max = 2;
   producer.mask_mode = 0;
   producer.toggle_data = 1;
+  producer.limit = -1;
   producer.offer_percent = 100;
   consumer.request_percent = 100;
-  consumer.ready_percent = 100;
-  wait_edges(period);
-  scoreboard.window_from = scoreboard.next_edge + 1;
-  scoreboard.window_to = scoreboard.window_from + window;
-  $display("FIGURE window_start_ns %0d", longint'($realtime));
-  workload_pattern(period, stall, pause, scoreboard.window_to);
-  $display("FIGURE window_end_ns %0d", longint'($realtime));
-  records = scoreboard.window_accepts + scoreboard.window_reads + scoreboard.window_spills +
-            scoreboard.window_fills;
-  note($sformatf("window of %0d cycles: %0d producer records, %0d reads, %0d spills, %0d fills", window,
-                 scoreboard.window_accepts, scoreboard.window_reads, scoreboard.window_spills,
+  wait_edges(400);
+
+  // steady state
+  power_from = $realtime;
+  open_window(steady);
+  wait_edges(int'(steady));
+  records = window_total();
+  note($sformatf("workload: steady window of %0d cycles, %0d producer records, %0d reads, %0d spills, %0d fills",
+                 steady, scoreboard.window_accepts, scoreboard.window_reads, scoreboard.window_spills,
                  scoreboard.window_fills));
-  $display("FIGURE ring_records_per_kcycle %0d", records * 1000 / window);
+  $display("FIGURE ring_records_per_kcycle %0d", records * 1000 / steady);
+  if (scoreboard.window_spills != 0)
+    fail($sformatf("workload: %0d records spilled while the dispatcher was always ready", scoreboard.window_spills));
+
+  // power virus
+  open_window(virus);
+  repeat (int'(virus) / period) begin
+    dispatcher.stall = 1;
+    wait_edges(stall);
+    dispatcher.stall = 0;
+    wait_edges(period - stall);
+  end
+  records = window_total();
+  note($sformatf("workload: virus window of %0d cycles, %0d producer records, %0d reads, %0d spills, %0d fills",
+                 virus, scoreboard.window_accepts, scoreboard.window_reads, scoreboard.window_spills,
+                 scoreboard.window_fills));
+  $display("FIGURE virus_records_per_kcycle %0d", records * 1000 / virus);
+  $display("FIGURE power_from_ns %0d", longint'(power_from));
+  $display("FIGURE power_to_ns %0d", longint'($realtime));
   if (scoreboard.window_spills == 0 || scoreboard.window_fills == 0)
-    fail("workload: no spill or no fill inside the measured window");
+    fail("workload: no spill or no fill inside the power-virus window");
   traffic_off();
 endtask
 
@@ -197,6 +195,9 @@ task automatic test_spill();
   drain(8000, "full ring resume");
   consumer.random_pick = 0;
 
+  fill_beside_producer();
+  spill_loop();
+
   // a backlog drains and the ring returns to one access per cycle
   note("spill: backlog after a stall without spilling");
   write_register(REG_CTRL, 32'h0);
@@ -209,20 +210,12 @@ task automatic test_spill();
   producer.offer_percent = 100;
   consumer.request_percent = 100;
   begin
-    int waited = 0;
-    while (model.unlaunched.size() > 8) begin
-      @(posedge drive_tick);
-      waited++;
-      if (waited > 3000)
-        fail("spill: the backlog did not drain within 3,000 cycles");
-    end
-    note($sformatf("spill: backlog of 120 records drained after %0d cycles", waited));
+    int waited;
+    wait_no_waiting(3000, "backlog", waited);
+    note($sformatf("spill: backlog of 120 records drained, STATUS shows none waiting after %0d cycles", waited));
   end
   wait_edges(100);
-  scoreboard.window_accepts = 0;
-  scoreboard.window_reads = 0;
-  scoreboard.window_from = scoreboard.next_edge + 1;
-  scoreboard.window_to = scoreboard.window_from + 1000;
+  open_window(1000);
   wait_edges(1001);
   begin
     longint records = scoreboard.window_accepts + scoreboard.window_reads;
@@ -232,6 +225,129 @@ task automatic test_spill();
                      records));
   end
   traffic_off();
+endtask
+
+function automatic wfb_record accepted_at(longint cycle);
+  foreach (model.unlaunched[i])
+    if (!model.unlaunched[i].spilled && model.unlaunched[i].accepted == cycle)
+      return model.unlaunched[i];
+  foreach (model.taken_history[i])
+    if (!model.taken_history[i].spilled && model.taken_history[i].accepted == cycle)
+      return model.taken_history[i];
+  return null;
+endfunction
+
+// Spilled records refill one at a time while the producer offers a record every cycle, so that each fill
+// write falls in a cycle with a producer transfer. The fill must take another slot.
+task automatic fill_beside_producer();
+  wfb_record refills[$];
+  wfb_record partners[$];
+  int partner_fill[$];
+  int spilled;
+  int matched = 0;
+  note("spill: fill writes in cycles with producer transfers");
+  configure_spill(4, 1, 1);
+  ports_open();
+  producer.mask_mode = 1;
+  lsu.hold_fills = 1;
+  dispatcher.stall = 1;
+  produce_wait(12, 1000, "fill beside producer");
+  wait_quiet(40, 2000, "fill beside producer");
+  spilled = model.spilled_records();
+  if (spilled < 3)
+    fail($sformatf("spill: %0d records spilled with HIGH_WATER 4 and twelve records behind a stalled dispatcher, expected at least 3",
+                   spilled));
+
+  // consumers free the slots of the records launched ahead of the spilled ones
+  dispatcher.stall = 0;
+  consumer.request_percent = 100;
+  wait_quiet(40, 2000, "fill beside producer");
+  consumer.request_percent = 0;
+  lsu.fill_beat_budget = 0;
+  lsu.hold_fills = 0;
+
+  for (int fill = 0; fill < spilled; fill++) begin
+    longint fills_before = model.total_fills;
+    int waited = 0;
+    wfb_record refill;
+    bit every_edge = 1;
+    producer.limit = -1;
+    producer.offer_percent = 100;
+    wait_edges(8);
+    lsu.fill_beat_budget = 3;
+    while (model.total_fills == fills_before || !model.last_filled.launch_seen) begin
+      @(posedge drive_tick);
+      waited++;
+      if (waited > 400)
+        fail("spill: a refilled record was not announced within 400 cycles of its fill beats");
+    end
+    refill = model.last_filled;
+    wait_edges(4);
+    producer.offer_percent = 0;
+
+    // the fill write lies after the last fill beat and before the launch word
+    for (longint cycle = refill.filled_at + 1; cycle < refill.launch_seen_at; cycle++) begin
+      wfb_record partner = accepted_at(cycle);
+      if (partner != null) begin
+        partners.push_back(partner);
+        partner_fill.push_back(refills.size());
+      end else begin
+        every_edge = 0;
+        note($sformatf("spill: no producer transfer at edge %0d, between the last fill beat of %s at edge %0d and its launch word at edge %0d",
+                       cycle, refill.name(), refill.filled_at, refill.launch_seen_at));
+      end
+    end
+    matched += every_edge;
+    refills.push_back(refill);
+  end
+  if (matched == 0)
+    fail("spill: no fill write could be placed in a cycle with a producer transfer (prod_ready fell around every fill)");
+
+  // the records of those cycles read back, each from its own slot
+  consumer.request_percent = 100;
+  drain(4000, "fill beside producer");
+  foreach (partners[i])
+    if (partners[i].slot == refills[partner_fill[i]].slot)
+      fail($sformatf("spill: %s, accepted at edge %0d while %s was refilled, was given slot %0d, the slot of the refill",
+                     partners[i].name(), partners[i].accepted, refills[partner_fill[i]].name(), partners[i].slot));
+  note($sformatf("spill: %0d of %0d fills had a producer transfer at every edge from the last fill beat to the launch word, %0d records beside them",
+                 matched, refills.size(), partners.size()));
+  check_all_registers("after fills beside producer transfers");
+endtask
+
+// With a short delay and HIGH_WATER 8, spilling must stop once the dispatcher takes launches again.
+task automatic spill_loop();
+  longint spills_before = model.total_spills;
+  logic [31:0] count_first;
+  logic [31:0] count_second;
+  int waited = 0;
+  note("spill: HIGH_WATER 8 and SPILL_DELAY 1, dispatcher resumed under full traffic");
+  configure_spill(8, 1, 1);
+  ports_open();
+  producer.mask_mode = 0;
+  producer.limit = -1;
+  producer.offer_percent = 100;
+  consumer.request_percent = 100;
+  dispatcher.stall = 1;
+  while (model.total_spills == spills_before) begin
+    @(posedge drive_tick);
+    waited++;
+    if (waited > 2000)
+      fail("spill: no spill within 2,000 cycles of a stall with HIGH_WATER 8");
+  end
+  dispatcher.stall = 0;
+  wait_no_waiting(4000, "spill loop", waited);
+  read_register(REG_COUNT_SPILLS, count_first);
+  wait_edges(500);
+  read_register(REG_COUNT_SPILLS, count_second);
+  note($sformatf("spill: none waiting %0d cycles after the resume, COUNT_SPILLS %0d and %0d cycles later %0d",
+                 waited, count_first, 500, count_second));
+  if (count_second != count_first)
+    fail($sformatf("spill: COUNT_SPILLS rose from %0d to %0d in 500 cycles with the dispatcher always ready and no record waiting",
+                   count_first, count_second));
+  traffic_off();
+  drain(6000, "spill loop");
+  check_all_registers("after the spill loop");
 endtask
 
 // BIST
@@ -321,7 +437,7 @@ task automatic test_registers();
   for (int i = 0; i < 20; i++)
     read_slot(consumer.pick_good());
   wait_quiet(20, 400, "counters");
-  bad_read((model.pointer + 100) % SLOTS);
+  bad_read(model.find_bad_slot());
   wait_quiet(20, 400, "bad read");
   check_all_registers("after 30 records, 20 reads and a bad read");
   write_register(REG_ERROR, 32'h1);
@@ -604,10 +720,25 @@ task automatic test_reset_both();
 endtask
 
 // RANDOM TRAFFIC
-// All slots launched with the dispatcher stalled; consumers free slots 10 and 20, then 15.
+// All slots hold records with the dispatcher stalled. Consumers free the slots of records 10 and 20, two new
+// records take them and wait, and then the slot of record 15 is freed. The third new record may take it only
+// if it lies between the allocation pointer and the older waiting record in ring order.
+function automatic int slot_of(int id);
+  foreach (model.readable[slot])
+    if (model.readable[slot].id == id)
+      return slot;
+  fail($sformatf("bench error: record %0d is not launched and unread", id));
+  return -1;
+endfunction
+
 task automatic wraparound_case();
-  int base;
-  note("random: wraparound with slots 10, 20 and 15 freed out of order");
+  int first;
+  int second;
+  int third;
+  int placed_first;
+  int placed_second;
+  bit taken_in_stall;
+  note("random: wraparound with three slots freed out of order");
   ports_open();
   producer.mask_mode = 1;
   produce_wait(252, 2000, "wraparound");
@@ -616,24 +747,31 @@ task automatic wraparound_case();
   produce_wait(4, 200, "wraparound");
   wait_quiet(20, 400, "wraparound");
 
-  // the ring is full, so the pointer is back at the slot of the first record
-  base = -1;
-  foreach (model.readable[slot])
-    if (model.readable[slot].id == 0)
-      base = slot;
-  read_slot((base + 10) % SLOTS);
-  read_slot((base + 20) % SLOTS);
+  first = slot_of(10);
+  second = slot_of(20);
+  third = slot_of(15);
+  read_slot(first);
+  read_slot(second);
   wait_quiet(20, 400, "wraparound");
   produce_wait(2, 200, "wraparound");
   wait_quiet(20, 400, "wraparound");
-  read_slot((base + 15) % SLOTS);
+  read_slot(third);
   produce(1);
   wait_quiet(40, 400, "wraparound");
-  if (producer.sent != 258)
-    fail("random: a record was accepted while the only free slot lay behind an older waiting record");
+  taken_in_stall = producer.sent != 258;
   dispatcher.stall = 0;
   wait_produced(259, 400, "wraparound");
   wait_launched(400, "wraparound");
+
+  // records 256 and 257 show their slots once launched
+  placed_first = slot_of(256);
+  placed_second = slot_of(257);
+  note($sformatf("random: slots %0d and %0d freed, taken by records 256 and 257 in the order %0d, %0d; slot %0d freed next",
+                 first, second, placed_first, placed_second, third));
+  if (taken_in_stall && model.ring_distance(placed_second + 1, third) >=
+                        model.ring_distance(placed_second + 1, placed_first))
+    fail($sformatf("random: record 258 was accepted while the only free slot %0d lay behind the older waiting record 256 in slot %0d (allocation pointer %0d)",
+                   third, placed_first, (placed_second + 1) % SLOTS));
   drain(4000, "wraparound");
 endtask
 
