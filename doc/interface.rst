@@ -179,7 +179,8 @@ Records are announced in arrival order, spilled records included. ``launch_data`
    * - 15:0
      - ``tag[15:0]``
 
-The launch queue holds four words. A record enters it once its data is in the lane stores. A record
+The launch queue holds four words, counting the one on ``launch_data``. A record enters it once its
+data is in the lane stores, and no earlier than three edges after its producer transfer. A record
 in the launch queue counts as launched: it is never spilled. When ``launch_ready`` stays low,
 records wait in the ring and may spill (see below).
 

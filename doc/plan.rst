@@ -203,7 +203,13 @@ Top units
    * - ``wfb_reg_port``
      - four-phase handshake, synchronizers and the ``reg_clk`` side
 
-Slot states are held in flops, three bits per slot. The ring arbiter grants one access per cycle
+Slot states are held in flops, two bits per slot, since a spilled record holds no slot. The
+allocation candidate is found a cycle ahead by a circular search from the allocation pointer,
+bounded by the launch pointer while anything is pending or waiting, and is kept until a producer
+takes it. A fill takes the lowest-numbered free slot that is not the producer's candidate; where
+the two coincide the fill waits a cycle with ``prod_ready`` low. Launch words reach the queue one
+cycle after their grant, with the entry reserved at the grant. A read credit is taken at the
+request transfer and returned at the response transfer. The ring arbiter grants one access per cycle
 in the order consumer read, fill write, spill read, launch fetch, staging write, BIST. A launch
 fetch is wanted only when the launch queue has room and the record at the launch pointer is
 waiting.
