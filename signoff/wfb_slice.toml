@@ -19,6 +19,14 @@ sdc = ["constraints/wfb_slice.shift.sdc"]
 name = "fakeram7_256x34"
 lib = "build/kit/lib/fakeram7_256x34.lib"
 
+# The bench runs the slice inside the top, which holds these two
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 # POWER
 # The workload run prints the bounds of its saturated and power-virus phases.
 [power]
