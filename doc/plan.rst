@@ -260,11 +260,133 @@ readout, captured-record write.
 Derived sizes
 -------------
 
+* Read latency: seven cycles from the request transfer to the earliest response transfer, against
+  the specification's eight.
 * Return buffer and credits: eight, from the seven cycles that a credit is in use.
-* Launch queue: four words, which covers the two cycles from a launch to the queue's ready.
-* Fill reserve: four slots, one for each fill that can be written while the dispatcher is
-  stalled, so a full ring cannot block a refill.
+* Launch queue: four words including the output register. A launch word reaches the queue one cycle
+  after its grant, so four words keep one launch per cycle going with a dispatcher that is always
+  ready, and the drain check of the ring model needs more than one.
+* Fill reserve: four slots. The model checks show that without a reserve a spilled record can find
+  no slot once producers take the freed ones, and that one slot is enough for progress. Four lets
+  refills land back to back while consumers free slots, at a cost of four slots of ring depth
+  while anything is spilled.
 * Staging buffer: 64 words of 512 bits, eight spill images and eight fill images of four words.
+* Staging FIFO: ``STAGE_DEPTH`` is 8, the deepest that the plan allows. The first synthesis gave
+  12,904 slice cells at depth 4 and 14,470 at depth 8 (each entry adds about 420 cells), so no
+  legal depth comes near the planned 22,000. We keep 8, which comes nearest and absorbs the longest
+  producer burst while reads hold the ring, and report the slice at about 15,000 placed cells.
+
+Port budgets
+------------
+
+The top's budgets count from the mean clock arrival at the registers. The slice's budgets follow
+from them and from the north-band crossing. All figures are in ps of the 1,000 ps period, with 30 ps
+of setup uncertainty. "Slice keeps" is what is left inside the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - edge
+     - outside delay
+     - slice keeps
+     - derivation
+   * - ``prod_data`` in, ``cons_data`` and ``cons_error`` out
+     - north
+     - 420
+     - 550
+     - the top's 400 plus 20 for the port buffer and the north-band stub
+   * - ``cmd_*``, ``rst_n``, ``cons_ready`` in, ``stat_*`` out
+     - north
+     - 600
+     - 370
+     - the top's clock-to-output and a crossing of about 300 um of north band, about 200 ps
+       repeated at the slow corner
+   * - ``spine_fill`` in, ``spine_spill`` out
+     - inner
+     - 420
+     - 550
+     - the outer slice's path through its neighbour sets the split below
+   * - ``feed_fill_in`` to ``feed_fill_out``, ``feed_spill_in`` to ``feed_spill_out``
+     - inner, outer
+     - 250 and 570
+     - 150 through
+     - top 250, feedthrough 150, channel 20, own slice 550, uncertainty 30
+   * - ``scan_*``, ``scan_en``, ``test_mode``
+     - south
+     - 470
+     - 
+     - the top's 450 plus a 20 ps stub; timed at 10 ns in shift mode
+
+The top therefore reaches the inner slices' spine pins within 250 ps of its fill register and
+captures their spill pins within 250 ps.
+
+Floorplan
+---------
+
+The strip holds, west to east, ``u_slice0``, ``u_slice1``, the top region, ``u_slice2`` and
+``u_slice3``. The top region sits in the middle so that no slice is more than one slice away from
+it. ``u_slice2`` and ``u_slice3`` are placed MY, so every slice faces the top region with its inner
+(east in its own frame) edge.
+
+The slice die is 135.0 x 85.32 um (core 133.92 x 84.24 um), sized from the synthesized area at
+52% utilization. That is 7 um narrower than the plan's first estimate. The eight lane stores
+(8.93 x 42 um) stand in a row along the south edge as four facing pairs, west store MY and east
+store R0, around a 14 um pin channel that holds the lane store data registers and hold buffers,
+since every fakeram signal pin is on its left long side on M4. Store ``j`` sits in position ``j``
+from the west. The write path, staging FIFO, expansion and return buffer fill the area between the
+stores and the north edge, so north-edge data never crosses a macro. Each store has a 1 um keep-out.
+
+Pins by edge:
+
+* north: ``prod_data``, ``cons_data`` and ``cons_error`` in lane order above their lanes; the
+  command and status buses, ``rst_n`` and ``cons_ready`` at the inner end;
+* inner: ``spine_fill``, ``spine_spill``, ``feed_fill_in``, ``feed_spill_out``, on M4 and M6;
+* outer: ``feed_fill_out`` and ``feed_spill_in``, each bit on the same track as its partner at the
+  inner edge, so the nets between neighbours cross the channel straight;
+* south: scan.
+
+Track counts. The inner edge carries 1,088 pins. M4 and M6 give 1,771 and 1,328 tracks over the
+85 um edge, less the M6 straps, so the pins take about a third of them. The feedthrough takes 544
+horizontal tracks across each slice, about a fifth of the M4 and M6 tracks. The north band (10 um)
+carries the top's east-west wires: the command bus (about 35 bits), the status buses (17 bits a
+slice), ``cons_ready``, reset, the clock trunk, and the launch and register port signals between
+the west edge and the top region (141 bits), about 250 in all against about 600 horizontal tracks
+on M2, M4 and M6. The 2,048 north data bits cross the band as vertical stubs on M5 and M7.
+
+Power and drop shares
+---------------------
+
+The specification allows 3% static drop per rail at 1.25 times the power-virus power, which is
+2.4% at the virus power that sign-off simulates. We give 1.9% to the top (bumps to slice pins and
+the top's own cells) and 0.5% to the slice (its pins to its cells). The macro estimates are each
+macro's whole power (1.0 mW for each lane store, 1.6 mW for the descriptor, 2.4 mW for each staging
+SRAM, 38.4 mW in all). The flow and sign-off read run-time copies of the three fakeram Liberty
+files with the internal power removed, so the estimates are not added to the kit's clock-pin
+energy.
+
+The slice grid is the M1 and M2 rails with M5 and M6 straps every 5.4 um, which take 6% of the M5
+tracks and 12% of the M6 tracks; its supply pins are the M6 straps. The top grid has M7 straps
+over the whole die, M8 straps and M9 straps. Bumps sit in two rows 25 um above and below the
+strip's centre line; VDD and VSS columns alternate every 25 um, both bumps of a column are of one
+net, and each column has an M9 strap of its own net under both bumps. Sign-off feeds the drop
+analysis at the M9 strap points under a 15 um square pad at each bump.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters on the north edge above the top region and ``reg_clk`` on the west edge. The
+``clk`` tree is balanced across the hierarchy, counting the slices' registers and lane stores, to
+the specification's 100 ps of skew. Each reset is asserted asynchronously and released through a
+two-stage synchronizer in its own domain. Flops are reset synchronously, because the ASAP7 scan
+flops have no asynchronous reset, and the asynchronously asserted synchronizer output also forces
+every ready and valid output of its domain low. The slices take the top's synchronized reset as a
+synchronous input.
+
+Every flop is on a scan chain except the synchronizer and reset synchronizer stages. Each slice has
+eight chains, the top eight on ``clk`` and one on ``reg_clk``. The scan flop (SDFH) has only an
+inverted output, so chains invert. Clock gates are ICG cells whose test enable is ``test_mode``.
+In ``shift`` both clocks run at 10 ns.
 
 Protocol model checking
 -----------------------

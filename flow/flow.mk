@@ -17,7 +17,6 @@ $(KIT_LIBS) &: scripts/macro_libs.tcl
 	tclsh scripts/macro_libs.tcl $(KIT_BUILD)/lib $(KIT_MACROS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)
 
 # SLICE SOURCES
-STAGE_DEPTH ?= 4
 SLICE_DESIGN := designs/wfb_slice.json
 SLICE_RTL := $(abspath $(if $(wildcard $(SLICE_DESIGN)),\
   $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN)),\
@@ -34,7 +33,6 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
   SLICE_RTL="$(SLICE_RTL)" \
-  STAGE_DEPTH=$(STAGE_DEPTH) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)" \
   WORK_HOME=$(SLICE_DIR) \
   RESULTS_DIR=$(SLICE_DIR) \

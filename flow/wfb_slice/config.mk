@@ -1,11 +1,8 @@
-# Read by the flow's Makefile from $(FLOW_HOME). PROJECT_ROOT, SLICE_RTL and
-# STAGE_DEPTH come from flow/flow.mk.
-
 export PLATFORM = asap7
 export DESIGN_NAME = wfb_slice
 export DESIGN_NICKNAME = wfb_slice
 
-export PROJECT_ROOT
+export PROJECT_ROOT                     # with SLICE_RTL, from flow/flow.mk
 
 KIT_LIB_DIR = $(PROJECT_ROOT)/build/kit/lib
 SLICE_FLOW = $(PROJECT_ROOT)/flow/wfb_slice
@@ -13,7 +10,6 @@ SLICE_FLOW = $(PROJECT_ROOT)/flow/wfb_slice
 # SYNTHESIS
 export VERILOG_FILES = $(SLICE_RTL)
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = STAGE_DEPTH $(STAGE_DEPTH)
 export SYNTH_REPEATABLE_BUILD = 1
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -33,8 +29,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 133.92 x 84.24 um (2,480 sites by 312 rows), sized to 52% at
-# placement, inside a 0.54 um ring that keeps the supply straps off the pins.
+# Core 133.92 x 84.24 um (2,480 sites by 312 rows), sized for 52% once the
+# tree and hold buffers are in, inside a 0.54 um ring that keeps the supply
+# straps off the pins.
 export DIE_AREA = 0 0 135.0 85.32
 export CORE_AREA = 0.54 0.54 134.46 84.78
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
@@ -47,7 +44,7 @@ export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
 export TNS_END_PERCENT = 100
 
