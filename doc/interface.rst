@@ -147,7 +147,8 @@ it a slot at that edge. ``prod_ready`` is low when any of these holds:
 * no slot may be allocated (see below);
 * the write staging FIFO or the mask and tag FIFO could overflow.
 
-Otherwise ``prod_ready`` is high within four cycles.
+Otherwise, and while no refilled record waits to be written to the ring, ``prod_ready`` is high
+within four cycles.
 
 A slot is allocated from the free slots that lie at or after the allocation pointer in ring order,
 and the pointer then moves to the slot after it. While any record is pending or waiting, only slots
