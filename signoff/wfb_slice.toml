@@ -14,6 +14,38 @@ sdc = ["constraints/wfb_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/wfb_slice.shift.sdc"]
 
+# PORT BUDGETS
+# Derived from the top's budgets and the north-band crossing in the plan's "Port budgets".
+[[timing.port]]
+name = ["prod_data*", "cons_data*", "cons_error*", "spine_fill*", "spine_spill*"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["cmd_*", "rst_n", "cons_ready", "stat_*"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["feed_fill_in*", "feed_spill_out*"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["feed_spill_in*", "feed_fill_out*"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # Lane stores: run-time Liberty without internal power, so that power.macro_mw is the whole figure
 [[macro]]
 name = "fakeram7_256x34"
