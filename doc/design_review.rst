@@ -21,7 +21,7 @@ Rows 13 to 17 come from a second reading of the plan.
      - serious
      - The descriptor is accessed only with the ring. A mask and tag FIFO in step with the staging
        FIFOs gives the launch word in the ring-write cycle; otherwise a launch fetch takes a cycle.
-     - ``test=workload`` (``ring_records_per_kcycle``, goal 1,000), ``test=stall`` (fetch after a
+     - ``test=workload`` (``ring_records_per_kcycle``, goal 1,000), ``test=spill`` (fetch after a
        long stall)
    * - 2
      - With a high-water mark of 250, six records spill while producers take two freed slots; the
@@ -30,7 +30,7 @@ Rows 13 to 17 come from a second reading of the plan.
      - Any free slot can be allocated, launch order follows a launch pointer that stops at pending
        or waiting slots, and producers may not take the last four free slots while any record is
        spilled.
-     - Murphi message model (deadlock), ``test=stall`` (more than four spilled, then resume)
+     - Murphi message model (deadlock), ``test=spill`` (more than four spilled, then resume)
    * - 3
      - A parity error injected into a record that then spills is lost, because fill computed fresh
        parity.
@@ -57,7 +57,7 @@ Rows 13 to 17 come from a second reading of the plan.
      - serious
      - A queued record counts as launched. Spill takes only the waiting record at the launch
        pointer, and stops while 64 images are outstanding.
-     - Murphi ring pipeline model, ``test=stall`` (launch held across the trigger, 64-image limit)
+     - Murphi ring pipeline model, ``test=spill`` (launch held across the trigger, 64-image limit)
    * - 7
      - ``rst_n`` falls between edges and handshakes complete at the next edge, so transfers are
        accepted and lost.
@@ -114,7 +114,7 @@ Rows 13 to 17 come from a second reading of the plan.
      - A launch fetch outranks the staging write when the launch queue has room, so a backlog
        drains and records written at the head of the order take their launch word from the mask
        and tag FIFO again.
-     - Murphi ring pipeline model (backlog drains), ``test=stall`` (throughput after a stall)
+     - Murphi ring pipeline model (backlog drains), ``test=spill`` (throughput after a stall)
    * - 15
      - BIST starts with the ring empty while a spilled record is held only in the staging SRAMs,
        and March C- destroys it.
@@ -130,11 +130,11 @@ Rows 13 to 17 come from a second reading of the plan.
      - The interface note makes ``rst_n`` the LSU port's reset: the LSU drops the buffer's
        outstanding transactions, and sends nothing for them after release. An unexpected
        acknowledgement or fill beat is ignored and flagged in ``ERROR.LSU_PROTOCOL``.
-     - reset runs with an LSU model that obeys the rule, ``test=regs`` (unexpected beat flagged)
+     - reset runs with an LSU model that obeys the rule, ``test=registers`` (unexpected beat flagged)
    * - 17
      - The 48-bit spill base needs two register writes; a spill between them, or a base change
        with images outstanding, sends records to unrelated memory.
      - serious
      - ``CTRL.SPILL_EN`` is cleared by reset. Base writes take effect only while it is clear and
        nothing is spilled or in flight, and are otherwise ignored and flagged.
-     - ``test=regs`` (base writes ignored while enabled or busy)
+     - ``test=registers`` (base writes ignored while enabled or busy)
