@@ -103,6 +103,7 @@ package wfb_model;
     logic [31:0] mask;
     logic [23:0] tag;
     bit injected;
+    bit inject_unsure;                // accepted while an ARM write was in flight
     int inject_lane;
     longint accepted;
     int slot = -1;
@@ -173,6 +174,7 @@ package wfb_model;
     logic [31:0] mask;
     logic [23:0] tag;
     logic [31:0] error;
+    logic [31:0] error_unsure;
     int slot;
     bit bad;
     int id;
@@ -226,6 +228,9 @@ package wfb_model;
     bit parity_log_known;
     logic [4:0] inject_lane;
     bit inject_arm;
+    bit inject_window;                // ARM written under traffic, so its record is not known
+    int window_lane;
+    int window_hits;
     bit bad_read;
     bit base_ignored;
     bit lsu_protocol;
@@ -289,6 +294,8 @@ package wfb_model;
       parity_log_known = 1;
       inject_lane = '0;
       inject_arm = 0;
+      inject_window = 0;
+      window_hits = 0;
       bad_read = 0;
       base_ignored = 0;
       lsu_protocol = 0;
@@ -361,7 +368,10 @@ package wfb_model;
       record.mask = mask;
       record.tag = tag;
       record.accepted = cycle;
-      if (inject_arm) begin
+      if (inject_window) begin
+        record.inject_unsure = 1;
+        record.inject_lane = window_lane;
+      end else if (inject_arm) begin
         record.injected = 1;
         record.inject_lane = inject_lane;
         inject_arm = 0;
@@ -546,6 +556,9 @@ package wfb_model;
         entry.mask = record.mask;
         entry.tag = record.tag;
         entry.error = record.error_bits();
+        entry.error_unsure = '0;
+        if (record.inject_unsure && record.mask[record.inject_lane])
+          entry.error_unsure[record.inject_lane] = 1'b1;
         for (int lane = 0; lane < LANES; lane++)
           entry.data[32 * lane +: 32] = record.mask[lane] ? record.lane(lane) : 32'h0;
         release_slot(slot, record.id, cycle);
@@ -562,6 +575,7 @@ package wfb_model;
         entry.mask = '0;
         entry.tag = '0;
         entry.error = '1;
+        entry.error_unsure = '0;
         bad_read = 1;
         bad_slot = 8'(slot);
         total_bad_reads++;
@@ -578,7 +592,11 @@ package wfb_model;
       end
       want = expected.pop_front();
       total_responses++;
-      if (mask != want.mask || tag != want.tag || error != want.error)
+      if ((error & want.error_unsure) != 0) begin
+        window_hits++;
+        count_parity++;
+      end
+      if (mask != want.mask || tag != want.tag || (error & ~want.error_unsure) != want.error)
         fail($sformatf("response to the %s read of slot %0d requested at cycle %0d: mask %08h tag %06h error %08h, expected mask %08h tag %06h error %08h",
                        want.bad ? "bad" : "good", want.slot, want.requested, mask, tag, error,
                        want.mask, want.tag, want.error));

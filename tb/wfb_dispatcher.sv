@@ -10,6 +10,7 @@ module wfb_dispatcher
   bit stall = 0;
   int stall_period = 0;             // periodic stall pattern, zero for none
   int stall_length = 0;
+  int grants = 0;                   // cycles of launch_ready allowed through a stall
   longint ticks = 0;
 
   initial
@@ -17,7 +18,10 @@ module wfb_dispatcher
 
   always @(posedge drive_tick) begin
     ticks++;
-    if (stall)
+    if (stall && grants > 0) begin
+      launch_ready = 1;
+      grants--;
+    end else if (stall)
       launch_ready = 0;
     else if (stall_period > 0 && (ticks % stall_period) < stall_length)
       launch_ready = 0;

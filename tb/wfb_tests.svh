@@ -539,6 +539,42 @@ task automatic test_parity();
   check_all_registers("after random injections");
   write_register(REG_PARITY_LOG, 32'hFFFF_FFFF);
   check_register(REG_PARITY_LOG, "after clearing every lane");
+
+  // armed while the producer streams
+  write_register(REG_CTRL, 32'h0);
+  inject_in_stream(11);
+  inject_in_stream(30);
+endtask
+
+// ARM is written while records are accepted back to back, so any one of them may be the next record after the
+// write. Exactly one must carry the error, which also shows that the write was performed once.
+task automatic inject_in_stream(int lane);
+  int accepted_before;
+  int window_records;
+  note($sformatf("parity: ARM for lane %0d written while records stream", lane));
+  ports_open();
+  producer.mask_mode = 0;
+  producer.limit = -1;
+  producer.offer_percent = 100;
+  wait_edges(20);
+  model.window_lane = lane;
+  model.window_hits = 0;
+  model.inject_window = 1;
+  accepted_before = producer.sent;
+  write_register(REG_PARITY_INJECT, 32'h100 | 32'(lane));
+  wait_produced(producer.sent + 8, 200, "parity in stream");
+  producer.offer_percent = 0;
+  while (!producer.idle())
+    @(posedge drive_tick);
+  window_records = producer.sent - accepted_before;
+  model.inject_window = 0;
+  model.inject_arm = 0;
+  check_register(REG_PARITY_INJECT, "after records streamed past an ARM write");
+  drain(2000, "parity in stream");
+  if (model.window_hits != 1)
+    fail($sformatf("parity: %0d of the %0d records accepted around an ARM write for lane %0d carried the error, expected exactly one",
+                   model.window_hits, window_records, lane));
+  check_all_registers("after an injection into streaming records");
 endtask
 
 // RESETS
@@ -621,8 +657,41 @@ task automatic test_reset_core();
   wait_edges(300);
   core_reset(16, 0.9);
   wait_reset_done();
+  traffic_off();
+  drain(4000, "reset_core traffic");
+  reset_with_held_responses();
   producer.hold_in_reset = 0;
   consumer.hold_in_reset = 0;
+endtask
+
+// Responses wait in the return buffers with cons_ready low when rst_n is asserted. They are lost, and the
+// responses to reads after the reset must come out in order with their own data.
+task automatic reset_with_held_responses();
+  note("reset_core: rst_n with seven responses held");
+  ports_open();
+  producer.mask_mode = 0;
+  produce_wait(24, 400, "held responses");
+  wait_launched(400, "held responses");
+  consumer.ready_percent = 0;
+  for (int i = 0; i < 7; i++)
+    read_slot(consumer.pick_good());
+  wait_edges(16);
+  if (model.expected.size() != 7)
+    fail($sformatf("reset_core: %0d responses outstanding before the reset, expected 7", model.expected.size()));
+  core_reset(16, 0.4);
+  wait_reset_done();
+
+  // reads after the reset, first held and then against random back-pressure
+  produce_wait(24, 400, "after held responses");
+  wait_launched(400, "after held responses");
+  for (int i = 0; i < 5; i++)
+    read_slot(consumer.pick_good());
+  wait_edges(12);
+  consumer.ready_percent = 40;
+  consumer.request_percent = 100;
+  wait_edges(60);
+  drain(2000, "after held responses");
+  check_all_registers("after a core reset with responses held");
 endtask
 
 task automatic test_reset_reg();
@@ -775,10 +844,75 @@ task automatic wraparound_case();
   drain(4000, "wraparound");
 endtask
 
+// With the ring and the launch queue full, a record waits in the highest slot and the allocation pointer lies
+// just after it. Each step frees one lower slot, which qualifies because it lies after the wrap and before the
+// waiting record. One launch word then moves the older waiting record into the launch queue, so the new record
+// bounds the next step, and the steps walk down through every slot.
+task automatic wrap_lower_case();
+  int bound = -1;
+  int ids[$];
+  int slots[$];
+  longint worst = 0;
+  note("random: the only qualifying slot lies after the wrap, for every slot");
+  ports_open();
+  producer.mask_mode = 1;
+  produce_wait(252, 2000, "wrap to a lower slot");
+  wait_launched(2000, "wrap to a lower slot");
+  dispatcher.stall = 1;
+  produce_wait(4, 200, "wrap to a lower slot");
+  wait_quiet(20, 400, "wrap to a lower slot");
+
+  foreach (model.readable[slot])
+    if (slot > bound)
+      bound = slot;
+  read_slot(bound);
+  produce_wait(1, FREE_WINDOW + 8, "wrap to a lower slot");
+  ids.push_back(model.next_id - 1);
+  slots.push_back(bound);
+  wait_edges(12);
+
+  for (int slot = bound - 1; slot >= 0; slot--) begin
+    longint requested;
+    longint accepted;
+    if (!model.readable.exists(slot))
+      continue;
+
+    // a slot qualifies once the read is granted, and prod_ready must follow within four cycles
+    produce(1);
+    read_slot(slot);
+    requested = model.expected[model.expected.size() - 1].requested;
+    wait_produced(producer.sent + 1, FREE_WINDOW + 8, $sformatf("wrap to slot %0d", slot));
+    accepted = model.unlaunched[model.unlaunched.size() - 1].accepted;
+    if (accepted - requested > worst)
+      worst = accepted - requested;
+    if (accepted > requested + FREE_WINDOW + 4)
+      fail($sformatf("random: slot %0d was freed by a read at edge %0d, but the producer was accepted only at edge %0d (prod_ready must rise within four cycles of a slot qualifying)",
+                     slot, requested, accepted));
+    ids.push_back(model.next_id - 1);
+    slots.push_back(slot);
+
+    // the older waiting record leaves for the launch queue
+    dispatcher.grants = 1;
+    wait_edges(12);
+  end
+  note($sformatf("random: %0d records each given the one free slot after the wrap, accepted at most %0d edges after the read",
+                 ids.size(), worst));
+
+  dispatcher.stall = 0;
+  wait_launched(1000, "wrap to a lower slot");
+  foreach (ids[i])
+    if (slot_of(ids[i]) != slots[i])
+      fail($sformatf("random: record %0d was given slot %0d, but slot %0d was the only free one", ids[i],
+                     slot_of(ids[i]), slots[i]));
+  drain(4000, "wrap to a lower slot");
+endtask
+
 task automatic test_random();
   start();
-  if (seed % 2 == 0)
+  if (seed % 2 == 0) begin
     wraparound_case();
+    wrap_lower_case();
+  end
   for (int phase = 0; phase < 10; phase++) begin
     int high_water = 2 + random_below(24);
     configure_spill(high_water, random_below(12), chance(60));
