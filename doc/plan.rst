@@ -439,3 +439,60 @@ and changes of ``SPILL_EN`` during a run. Ring accesses take effect at their gra
 because every access reaches the lane stores at the same stage. The drain property was checked
 with an LSU that answers every cycle, and we take as given that ``rst_n`` also cancels the LSU's
 outstanding transactions.
+
+Verification
+------------
+
+The self-checking testbench (``tb/``) drives ``wfb_top`` from agents for the producer, consumers,
+dispatcher, load-store unit with its memory, and register master. A scoreboard samples every port
+and checks it against the record-level reference model (``model/wfb_model.sv``), which was written
+from the interface note and not from the RTL. The same bench tests the slices where they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - 2,000 saturated cycles with every lane written and read on alternate cycles
+       (``ring_records_per_kcycle``), then 2,400 cycles of the same traffic with dispatcher stalls,
+       so spill and fill run and both staging SRAMs are active (``virus_records_per_kcycle``). The
+       power window spans both phases.
+   * - ``test=latency``
+     - uncontended reads, ``read_latency_cycles``
+   * - ``test=spill``
+     - long dispatcher stall with back-pressure on every port, more spills than the fill reserve,
+       a launch word held across the trigger, the 64-image limit, fills beside producer transfers,
+       the spill loop and the backlog drain of the model checks
+   * - ``test=bist``
+     - BIST of all 35 macros through the register port, refused starts with traffic, spilled
+       records and outstanding LSU work
+   * - ``test=registers``
+     - every register, spill base writes ignored while enabled or busy, LSU protocol errors
+   * - ``test=parity``
+     - injection, detection, log and counter, through spill and refill, and injection during a
+       producer stream
+   * - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+     - each reset alone in mid-traffic and with held responses, an access in the first cycle after
+       each, both at their minimum lengths from a random start, and ``rst_n`` in each cycle of a
+       register transfer
+   * - ``test=random`` (three seeds)
+     - random traffic and back-pressure, bad reads, out-of-order frees, the wraparound case, reads
+       every cycle while producers write, and allocation after a wrap through every slot
+
+Two planted faults check the bench itself: a stuck bit in the staging SRAM model, which the BIST
+run reports, and an unchecked parity half, which the injection run catches.
+
+Known weaknesses. The mutation check leaves these survivors, which no behaviour stated in the
+interface note can show on working memories:
+
+* the BIST controller's last-address compare with one address bit inverted, which skips addresses
+  0 and 1 in the downward March elements;
+* a slice's BIST background stuck at zero, so the all-ones background is never written;
+* a lane data register clock gate enable stuck at one, which changes only power;
+* the fill slot search's found flag stuck at one;
+* in the slice, the reset of the BIST operation register, a redundant bad-read term in the
+  expansion select (the top already forces the mask to zero), and a write enable of a store above
+  the active count.
+
+The first two need a faulty macro to show, and the bench cannot plant one inside the design.
