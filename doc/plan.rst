@@ -483,14 +483,15 @@ from the interface note and not from the RTL. The same bench tests the slices wh
 Two planted faults check the bench itself: a stuck bit in the staging SRAM model, which the BIST
 run reports, and an unchecked parity half, which the injection run catches.
 
-Known weaknesses. The mutation check leaves these survivors, which no behaviour stated in the
-interface note can show on working memories:
+Known weaknesses. The mutation check leaves these survivors. For all but one we found no behaviour
+stated in the interface note that shows them on working memories:
 
 * the BIST controller's last-address compare with one address bit inverted, which skips addresses
   0 and 1 in the downward March elements;
 * a slice's BIST background stuck at zero, so the all-ones background is never written;
 * a lane data register clock gate enable stuck at one, which changes only power;
-* the fill slot search's found flag stuck at one;
+* the fill slot search's found flag stuck at one, which has not been analysed yet and stays open
+  for a better test;
 * in the slice, the reset of the BIST operation register, a redundant bad-read term in the
   expansion select (the top already forces the mask to zero), and a write enable of a store above
   the active count.
