@@ -3,6 +3,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include flow/top.mk
 include model/model.mk
 
 SIGNOFF := signoff run
@@ -13,12 +14,12 @@ ci:
 
 # FUNCTION
 bench-slice:
-	$(SIGNOFF) signoff/wfb_slice.toml --only lock,design,bench
+	$(SIGNOFF) signoff/wfb_slice.toml --only lock,design,bench,mutants
 bench-top:
-	$(SIGNOFF) signoff/wfb_top.toml --only lock,design,bench
+	$(SIGNOFF) signoff/wfb_top.toml --only lock,design,bench,mutants
 
 # CONSTRAINTS BEFORE ROUTING
 early-slice: slice-place
 	$(SIGNOFF) signoff/wfb_slice.toml --early build/flow/wfb_slice/3_place.odb
 early-top: top-synth
-	$(SIGNOFF) signoff/wfb_top.toml --early build/flow/wfb_top/1_synth.v
+	$(SIGNOFF) signoff/wfb_top.toml --early build/flow/wfb_top/1_2_yosys.v

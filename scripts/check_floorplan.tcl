@@ -14,8 +14,14 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
+# Reports a group of checks as passed only when it added no failure.
+set marked 0
 proc pass {message} {
-    puts "ok: $message"
+    global failures marked
+    if {$failures == $marked} {
+        puts "ok: $message"
+    }
+    set marked $failures
 }
 
 foreach file [list $db_file $config_file] {
@@ -45,17 +51,14 @@ proc setting {name} {
 
 if {[setting MAX_ROUTING_LAYER] ne "M6"} {
     fail "MAX_ROUTING_LAYER is '[setting MAX_ROUTING_LAYER]', not M6"
-} else {
-    pass "MAX_ROUTING_LAYER M6"
 }
 if {[setting MIN_ROUTING_LAYER] ni {M1 M2}} {
     fail "MIN_ROUTING_LAYER is '[setting MIN_ROUTING_LAYER]', not M1 or M2"
-} else {
-    pass "MIN_ROUTING_LAYER [setting MIN_ROUTING_LAYER]"
 }
 if {[setting MIN_CLK_ROUTING_LAYER] ni {M1 M2 M3 M4 M5 M6}} {
     fail "MIN_CLK_ROUTING_LAYER is '[setting MIN_CLK_ROUTING_LAYER]'"
 }
+pass "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 
 read_db $db_file
 set block [ord::get_db_block]

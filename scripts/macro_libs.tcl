@@ -1,10 +1,8 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh scripts/macro_libs.tcl OUT_DIR LIB...
 
-# The requirements give each macro's whole power, and sign-off adds them to the
-# Liberty figure. Every internal_power group is dropped so that the clock-pin
-# energy of the kit models is not counted a second time.
-
+# Sign-off adds the specification's per-macro power to the Liberty figure, so
+# every internal_power group is dropped and the kit's clock-pin energy is not
+# counted a second time. Everything else is copied unchanged.
 proc strip_internal_power {text} {
     set kept {}
     set depth 0

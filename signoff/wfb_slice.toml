@@ -2,7 +2,7 @@ include = "signoff/wfb_slice.limits.toml"
 design = "designs/wfb_slice.json"
 
 [files]
-synth = "build/flow/wfb_slice/1_synth.v"
+synth = "build/flow/wfb_slice/1_2_yosys.v"
 odb = "build/flow/wfb_slice/6_final.odb"
 gds = "build/flow/wfb_slice/6_final.gds"
 

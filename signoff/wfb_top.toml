@@ -3,7 +3,7 @@ design = "designs/wfb_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/wfb_top/1_synth.v"
+synth = "build/flow/wfb_top/1_2_yosys.v"
 odb = "build/flow/wfb_top/6_final.odb"
 gds = "build/flow/wfb_top/6_final.gds"
 
@@ -14,6 +14,60 @@ sdc = ["constraints/wfb_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wfb_top.shift.sdc"]
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Scan ports sit on the south edge with the load-store unit's budget. In shift mode the functional
+# ports keep their functional budgets against the 10 ns clocks.
+[[timing.port]]
+name = ["scan_*", "scan_en", "test_mode"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["prod_*", "cons_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["lsu_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["launch_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["reg_req", "reg_ack", "reg_write", "reg_addr*", "reg_wdata*", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Clocks and resets
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Hardened partition: abstract and timing views written from the slice database, one corner a session
+[[macro]]
+name = "wfb_slice"
+lef = "build/flow/wfb_slice_abstract/wfb_slice.lef"
+lib = { slow = "build/flow/wfb_slice_abstract/wfb_slice_slow.lib", typical = "build/flow/wfb_slice_abstract/wfb_slice_typical.lib", fast = "build/flow/wfb_slice_abstract/wfb_slice_fast.lib" }
 
 # Run-time Liberty copies without internal power, so that power.macro_mw is each macro's whole figure
 [[macro]]

@@ -8,6 +8,7 @@ options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = os.environ["LAYOUT_LEFS"].split()
 lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE (200/0)"
 
@@ -15,22 +16,32 @@ view = lay.LayoutView()
 view.load_layout(os.environ["LAYOUT_DEF"], options, True)
 view.max_hier()
 
+
 # LAYERS
-# Cell outlines, pins and the M5 and M6 straps only: the lower layers of every
-# cell would cover the picture.
-shown = ("OUTLINE", "M5", "M6")
+# Cells by their M1, keep-outs, pins and the M5 and M6 straps only: the other
+# layers of every cell would cover the picture.
+shown = {"OUTLINE", "M1", "PLACEMENT_BLK", "M5", "M6", "M4.PIN", "M5.PIN", "M6.PIN"}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    name = properties.source_name(True) if hasattr(properties, "source_name") else properties.source
-    visible = any(name.startswith(prefix) or prefix in name for prefix in shown)
-    if visible and "OUTLINE" not in name:
-        properties.fill_color = properties.frame_color
+    name = properties.source.split()[0]
+    properties.visible = name in shown
+    if name == "OUTLINE":
+        properties.frame_color = 0x3050A0
         properties.dither_pattern = 1
-    properties.visible = visible
+    elif name == "PLACEMENT_BLK":
+        properties.fill_color = 0xF0C040
+        properties.frame_color = 0xC09020
+        properties.dither_pattern = 2
+    elif name == "M1":
+        properties.frame_color = 0x606060
+        properties.fill_color = 0x606060
+    elif name in ("M5", "M6"):
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 
 view.set_config("background-color", "#ffffff")
+view.set_config("ghost-cells-visible", "false")
 view.zoom_fit()
 view.save_image(os.environ["LAYOUT_PNG"], 1600, 1010)

@@ -1,0 +1,75 @@
+# Read by the flow's Makefile from $(FLOW_HOME). PROJECT_ROOT, TOP_RTL and
+# SLICE_ABSTRACT come from flow/top.mk.
+
+export PLATFORM = asap7
+export DESIGN_NAME = wfb_top
+export DESIGN_NICKNAME = wfb_top
+
+export PROJECT_ROOT
+
+KIT_LIB_DIR = $(PROJECT_ROOT)/build/kit/lib
+TOP_FLOW = $(PROJECT_ROOT)/flow/wfb_top
+KIT_LEF_DIR = $(PLATFORM_DIR)/lef
+
+# SYNTHESIS
+# Same settings as wfb_slice. The slice is a black box, taken from its
+# abstract's Liberty.
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_REPEATABLE_BUILD = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACROS AND TIMING VIEWS
+export SDC_FILE = $(PROJECT_ROOT)/constraints/wfb_top.func.sdc
+export WFB_TOP_SDC = $(SDC_FILE)
+export WFB_SCAN_FREE = 1
+TOP_RAM_LIBS = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/wfb_slice.lef \
+  $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(TOP_RAM_LIBS) $(SLICE_ABSTRACT)/wfb_slice_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_ABSTRACT)/wfb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_ABSTRACT)/wfb_slice_fast.lib
+
+# FLOORPLAN
+# The strip, west to east: u_slice0, u_slice1, the top region, u_slice2 and
+# u_slice3, with channels of TOP_CHANNEL between neighbours. The height is a
+# south margin of about 3 um, the slice and a north band of about 10 um, in
+# whole rows. The width is four slices, four channels and a top region of
+# 158 um, which holds the top's cells and its three SRAMs at about 55% of
+# the full strip height. The width less a slice is a multiple of 1.728 um,
+# so that u_slice3 ends on both the site grid and the pin grid. The rows
+# stop one row short of the north and south edges, so that no rail or
+# strap end lies outside the die.
+export TOP_CHANNEL = 8.0
+export TOP_SOUTH_MARGIN = 3.0
+export DIE_AREA = 0 0 729.432 98.82
+export CORE_AREA = 0 0.27 729.432 98.55
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
+# Every macro is placed and fixed by the floorplan script. The macro
+# placer still runs, and its halo must fit the slice in the strip.
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 10

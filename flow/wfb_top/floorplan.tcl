@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib pins.tcl]
+source [file join [file dirname [info script]] .. lib top_scan.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    lsort -dictionary $found
+}
+
+# SCAN FLOPS
+# Synchronizer stages stay plain flops. The clk flops are cut into eight
+# chains and the reg_clk flops into one, by name here and by location after
+# global placement.
+set flops [swap_scan_flops_except scan_en {*_sync.*}]
+set domains [flops_by_clock $flops]
+stitch_scan_chains_from [split_chains [lsort -command compare_names [dict get $domains clk]] 8] scan_in scan_out 32
+stitch_scan_chains_from [list [lsort -command compare_names [dict get $domains reg_clk]]] scan_in scan_out 40
+puts "Scan: [llength [dict get $domains clk]] clk flops in 8 chains, [llength [dict get $domains reg_clk]] reg_clk flops in 1"
+
+# SLICES
+# Slice positions are kept on a 0.192 um grid, the common pitch of M4 to M7,
+# so that every slice pin sits on a routing track of the top. The outer
+# channels are at least TOP_CHANNEL wide, and the top region takes the
+# middle of the die.
+set pin_grid 0.192
+proc on_grid {value grid direction} {
+    set steps [expr {$value / $grid}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    expr {round($steps) * $grid}
+}
+
+set slice_master [$db findMaster wfb_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set channel $::env(TOP_CHANNEL)
+set slice_bottom [on_grid $::env(TOP_SOUTH_MARGIN) $pin_grid up]
+set north_band [expr {$die_height - $slice_bottom - $slice_height}]
+
+set slice_x [dict create \
+    u_slice0 0.0 \
+    u_slice1 [on_grid [expr {$slice_width + $channel}] $pin_grid up] \
+    u_slice3 [on_grid [expr {$die_width - $slice_width}] $pin_grid down]]
+dict set slice_x u_slice2 [on_grid [expr {[dict get $slice_x u_slice3] - $channel - $slice_width}] $pin_grid down]
+
+# The east pair is mirrored, so every slice faces the top region with its
+# inner edge.
+dict for {name x} $slice_x {
+    set orientation [expr {$name in {u_slice2 u_slice3} ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $x $slice_bottom] -orientation $orientation -exact
+}
+
+set region_left [expr {[dict get $slice_x u_slice1] + $slice_width + $channel}]
+set region_right [expr {[dict get $slice_x u_slice2] - $channel}]
+set region_width [expr {$region_right - $region_left}]
+set west_channel [expr {[dict get $slice_x u_slice1] - $slice_width}]
+set east_channel [expr {[dict get $slice_x u_slice3] - [dict get $slice_x u_slice2] - $slice_width}]
+if {$region_width < 110.0 || $west_channel > 10.0 || $east_channel > 10.0} {
+    error [format "die %.2f um wide leaves a %.2f um top region and %.2f and %.2f um channels" \
+        $die_width $region_width $west_channel $east_channel]
+}
+puts [format "Strip: %.2f x %.2f um, %.1f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "Top region: %.2f to %.2f um, %.2f um wide" $region_left $region_right $region_width]
+puts [format "Channels: %.3f um outer, %.3f um north band, %.3f um south margin" \
+    $west_channel $north_band $slice_bottom]
+
+# TOP REGION MACROS
+# The staging SRAMs stand against the south edge as a facing pair around a
+# register channel, the west one mirrored. Every signal pin of a fakeram is
+# on its west side. The descriptor stands at the west end of the region,
+# mirrored so that its pins face the logic between it and the staging pair.
+set stage_master [$db findMaster fakeram7_64x256]
+set stage_width [microns [$stage_master getWidth]]
+set register_channel 20.0
+set stages [instances_of fakeram7_64x256]
+set descriptors [instances_of fakeram_256x64]
+set low_stage [lsearch -inline -all $stages *low*]
+set high_stage [lsearch -inline -all $stages *high*]
+if {[llength $low_stage] != 1 || [llength $high_stage] != 1 || [llength $descriptors] != 1} {
+    error "expected two staging SRAMs and one descriptor, found $stages and $descriptors"
+}
+
+# Bits 255:0 to the west, so that the LSU data runs west to east.
+set east_stage_x [on_grid [expr {$region_right - $stage_width}] $pin_grid down]
+set west_stage_x [on_grid [expr {$east_stage_x - $register_channel - $stage_width}] $pin_grid down]
+place_macro -macro_name $low_stage -location [list $west_stage_x $slice_bottom] -orientation MY -exact
+place_macro -macro_name $high_stage -location [list $east_stage_x $slice_bottom] -orientation R0 -exact
+place_macro -macro_name [lindex $descriptors 0] \
+    -location [list [on_grid $region_left $pin_grid up] $slice_bottom] -orientation MY -exact
+
+# KEEP-OUTS
+set keepout 1.0
+foreach name [concat $stages $descriptors] {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - [dbu $keepout]}] [expr {[$box yMin] - [dbu $keepout]}] \
+        [expr {[$box xMax] + [dbu $keepout]}] [expr {[$box yMax] + [dbu $keepout]}]
+}
+
+# TOP REGION UTILIZATION
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set macro_area 0.0
+foreach name [concat $stages $descriptors] {
+    set master [[$block findInst $name] getMaster]
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set region_area [expr {$region_width * $die_height}]
+puts [format "Top region: %.0f um2 of cells and %.0f um2 of macros in %.0f um2, %.1f%%" \
+    $cell_area $macro_area $region_area [expr {100.0 * ($cell_area + $macro_area) / $region_area}]]

@@ -1,0 +1,124 @@
+source [file join [file dirname [info script]] .. lib pins.tcl]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+proc box_of {name} {
+    [[ord::get_db_block] findInst $name] getBBox
+}
+
+proc centre_x {box} {
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# Top ports wired straight to pins of a slice whose names match one of the
+# patterns, as a list of {port x} pairs ordered by the slice pin's x.
+proc ports_at_slice {slice patterns} {
+    set found {}
+    foreach term [[[ord::get_db_block] findInst $slice] getITerms] {
+        set name [[$term getMTerm] getName]
+        set wanted 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set wanted 1
+            }
+        }
+        if {!$wanted || [$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach port [[$term getNet] getBTerms] {
+            lappend found [list [$port getName] [centre_x [$term getBBox]]]
+        }
+    }
+    lsort -integer -index 1 $found
+}
+
+# Puts each port on the free slot nearest its slice pin, keeping their order
+# along the edge.
+proc place_ports_at {ports edge slots} {
+    if {[llength $slots] < [llength $ports]} {
+        error "[llength $ports] pins need [llength $slots] slots or more"
+    }
+    set next 0
+    set left [llength $ports]
+    foreach entry $ports {
+        lassign $entry name x
+        set last [expr {[llength $slots] - $left}]
+        while {$next < $last
+               && abs([lindex $slots [expr {$next + 1}] 0] - $x) <= abs([lindex $slots $next 0] - $x)} {
+            incr next
+        }
+        place_edge_pin $name $edge [lindex $slots $next]
+        incr next
+        incr left -1
+    }
+}
+
+# NORTH EDGE ABOVE THE SLICES
+# Data and error bits go straight up from each slice's pins on M5, so the
+# lanes of a mirrored slice run east to west.
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set box [box_of $slice]
+    set ports [ports_at_slice $slice {prod_data* cons_data* cons_error*}]
+    set slots [layer_slots M5 [microns [$box xMin]] [microns [$box xMax]] 1]
+    place_ports_at $ports north $slots
+}
+
+# NORTH EDGE ABOVE THE TOP REGION
+# Producer control to the west of the clock, consumer control to the east.
+set gap_left [microns [[box_of u_slice1] xMax]]
+set gap_right [microns [[box_of u_slice2] xMin]]
+set middle [expr {($gap_left + $gap_right) / 2}]
+
+place_edge_pin clk north [lindex [layer_slots M5 [expr {$middle - 0.3}] [expr {$middle + 0.3}] 1] 0]
+
+set producer {rst_n prod_valid prod_ready}
+lappend producer {*}[bus_bits prod_mask 32] {*}[bus_bits prod_tag 24]
+place_edge_pins $producer north [layer_slots M5 [expr {$gap_left + 10.0}] [expr {$middle - 1.0}] 4]
+
+set consumer {cons_req_valid cons_req_ready cons_valid cons_ready}
+lappend consumer {*}[bus_bits cons_req_slot 8] {*}[bus_bits cons_mask 32] {*}[bus_bits cons_tag 24]
+place_edge_pins $consumer north [layer_slots M5 [expr {$middle + 1.0}] [expr {$gap_right - 10.0}] 4]
+
+# SOUTH EDGE BELOW THE SLICES
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set box [box_of $slice]
+    set ports [ports_at_slice $slice {scan_in* scan_out*}]
+    set slots [layer_slots M5 [microns [$box xMin]] [microns [$box xMax]] 1]
+    place_ports_at $ports south $slots
+}
+
+# SOUTH EDGE BELOW THE TOP REGION
+# LSU data under the staging pair, spill and fill bits interleaved in bit
+# order. LSU control, addresses and test pins to the west of it, under the
+# descriptor.
+set stage_left $gap_right
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set stage_left [expr {min($stage_left, [microns [[$inst getBBox] xMin]])}]
+    }
+}
+set data {}
+for {set bit 0} {$bit < 512} {incr bit} {
+    lappend data "lsu_spill_data\[$bit\]" "lsu_fill_data\[$bit\]"
+}
+place_edge_pins $data south [layer_slots M5 $stage_left [expr {$gap_right - 2.0}] 1]
+
+set control {lsu_spill_valid lsu_spill_ready lsu_spill_ack}
+lappend control {*}[bus_bits lsu_spill_addr 48]
+lappend control lsu_fill_req_valid lsu_fill_req_ready {*}[bus_bits lsu_fill_req_addr 48]
+lappend control lsu_fill_valid lsu_fill_ready test_mode scan_en
+for {set chain 32} {$chain <= 40} {incr chain} {
+    lappend control "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge_pins $control south [layer_slots M5 [expr {$gap_left + 2.0}] [expr {$stage_left - 2.0}] 2]
+
+# WEST EDGE
+# Launch and register port pins stand in the north band, whose east-west
+# tracks take them to the top region.
+set band_bottom [microns [[box_of u_slice0] yMax]]
+set west {launch_valid launch_ready}
+lappend west {*}[bus_bits launch_data 64]
+lappend west reg_clk reg_rst_n reg_req reg_ack reg_write
+lappend west {*}[bus_bits reg_addr 8] {*}[bus_bits reg_wdata 32] {*}[bus_bits reg_rdata 32]
+place_edge_pins $west west [edge_slots {M4 M6} [expr {$band_bottom + 0.5}] [expr {[microns [$die yMax]] - 0.5}] 1]

@@ -1,0 +1,37 @@
+# Runs in the flow's environment of wfb_slice, once for each corner.
+# ABSTRACT_CORNER (slow, typical or fast), ABSTRACT_DB, ABSTRACT_SDC and
+# ABSTRACT_DIR come from flow/top.mk.
+
+set corner $::env(ABSTRACT_CORNER)
+set libs [dict get {
+    slow    {WC_NLDM_LIB_FILES ADDITIONAL_LIBS}
+    typical {TC_NLDM_LIB_FILES ADDITIONAL_LIBS}
+    fast    {BC_NLDM_LIB_FILES ADDITIONAL_LIBS}
+} $corner]
+
+# One corner a session, because with several loaded every view gets the slow
+# corner's clock-to-output.
+define_corners $corner
+foreach variable $libs {
+    foreach lib $::env($variable) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ABSTRACT_DB)
+
+# The SDC is the slice's own without set_driving_cell, which the timing model
+# would otherwise count into every arc.
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+file mkdir $::env(ABSTRACT_DIR)
+write_timing_model -scene $corner -library_name wfb_slice_$corner \
+    $::env(ABSTRACT_DIR)/wfb_slice_$corner.lib
+
+# The whole of every layer that the slice uses is an obstruction, so the top
+# crosses a slice on M7 only.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/wfb_slice.lef
+}
