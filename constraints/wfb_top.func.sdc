@@ -19,8 +19,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, so they take 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64 */fakeram7_64x256}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -85,16 +85,16 @@ set_output_delay {*}$register_side -max 450 [get_ports {scan_out[40]}]
 set_output_delay {*}$register_side -min 0 [get_ports {scan_out[40]}]
 
 # CLOCK DOMAIN CROSSINGS
-# The register port request is synchronized into clk, and its address and data
-# cross as qualified data that is held stable while the request is pending. The
+# The register port pins are registered in reg_clk, the request is then synchronized
+# into clk, and address and data cross as qualified data held while it is pending. The
 # bound keeps the skew of the held bits well inside one clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 # Qualified data has no hold requirement at the synchronizing side.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 # The acknowledge and read data return the same way, into reg_clk registers.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
 # Qualified data has no hold requirement at the synchronizing side.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously and released through reset

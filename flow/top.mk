@@ -97,7 +97,7 @@ top-report: top-place
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/wfb_top/report_place.tcl RUN_LOG_NAME_STEM=3_report)
 
 top-check: top-place
-	CHECK_DB=$(TOP_DIR)/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) CHECK_SLICE_LEF=$(SLICE_ABSTRACT)/wfb_slice.lef \
+	CHECK_DB=$(TOP_DIR)/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) \
 	  openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/check_top_floorplan.tcl
 
 TOP_LEFS := $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \

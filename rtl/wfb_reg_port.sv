@@ -23,9 +23,43 @@ module wfb_reg_port (
   input  logic        acc_done
 );
 
+  // REGISTER CLOCK SIDE RESET
+  // A core reset also holds this side, so no acknowledge is given for an access that the core
+  // has dropped. The acknowledge output is gated at once, not at the next reg_clk edge.
+  logic reg_side_rst_n;
+
+  wfb_reset_sync u_reset_sync (
+    .clk        (reg_clk),
+    .rst_n      (reg_rst_n && rst_n),
+    .rst_sync_n (reg_side_rst_n)
+  );
+
+  // PORT REGISTERS
+  // Every pin is registered in reg_clk first, so the port budget ends at a reg_clk register and
+  // only register-to-register paths cross into the core.
+  logic        request_held;
+  logic        write_held;
+  logic [7:0]  addr_held;
+  logic [31:0] wdata_held;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_side_rst_n) begin
+      request_held <= 1'b0;
+    end else begin
+      request_held <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    write_held <= reg_write;
+    addr_held <= reg_addr;
+    wdata_held <= reg_wdata;
+  end
+
   // CORE SIDE
   // The master holds write, address and data from before the request until the acknowledge,
-  // so they are sampled without synchronizers once the synchronized request is seen.
+  // so their registered copies are sampled without synchronizers once the synchronized request
+  // is seen.
   logic request;
   logic busy;
   logic core_ack;
@@ -34,7 +68,7 @@ module wfb_reg_port (
   wfb_sync u_request_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (reg_req),
+    .d     (request_held),
     .q     (request)
   );
 
@@ -62,24 +96,13 @@ module wfb_reg_port (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      acc_write <= reg_write;
-      acc_addr <= reg_addr;
-      acc_wdata <= reg_wdata;
+      acc_write <= write_held;
+      acc_addr <= addr_held;
+      acc_wdata <= wdata_held;
     end
   end
 
-  // REGISTER CLOCK SIDE RESET
-  // A core reset also holds this side, so no acknowledge is given for an access that the core
-  // has dropped. The acknowledge output is gated at once, not at the next reg_clk edge.
-  logic reg_side_rst_n;
-
-  wfb_reset_sync u_reset_sync (
-    .clk        (reg_clk),
-    .rst_n      (reg_rst_n && rst_n),
-    .rst_sync_n (reg_side_rst_n)
-  );
-
-  // REGISTER CLOCK SIDE
+  // ACKNOWLEDGE AND READ DATA
   logic ack_synced;
   logic ack_held;
   logic ack_rise;
@@ -99,7 +122,7 @@ module wfb_reg_port (
       reg_rdata <= 32'd0;
     end else begin
       ack_held <= ack_synced;
-      if (ack_rise && !reg_write) begin
+      if (ack_rise && !write_held) begin
         reg_rdata <= acc_rdata;
       end
     end
