@@ -337,7 +337,17 @@ since every fakeram signal pin is on its left long side on M4. Store ``j`` sits 
 from the west. The write path, staging FIFO, expansion and return buffer fill the area between the
 stores and the north edge, so north-edge data never crosses a macro. Each store has a 1 um keep-out.
 
-Pins by edge:
+The strip is 729.43 x 98.82 um, 7.4:1, longer than the 6:1 of the first estimate because the
+height stays under 100 um and the slices keep their utilization. The slices stand 3.07 um above the
+south edge under a 10.43 um north band, on a 0.192 um grid that puts every slice pin on a top
+routing track. Channels between neighbours are 8.04 um, and rows narrower than 7 um are removed, so
+the channels hold no cells. The top region is 157.35 um wide, wider than planned because the top
+synthesized to about 28,700 cells against the estimate of 15,000, and is 51.5% utilized over the
+strip's height. From west to east it holds the descriptor (pins facing east), the staging SRAM for
+bits 255:0 (MY), a 20.1 um register channel and the staging SRAM for bits 511:256 (R0), all on the
+slices' south line with 1 um keep-outs, and the logic above them.
+
+Slice pins by edge:
 
 * north: ``prod_data``, ``cons_data`` and ``cons_error`` in lane order above their lanes; the
   command and status buses, ``rst_n`` and ``cons_ready`` at the inner end;
@@ -345,6 +355,12 @@ Pins by edge:
 * outer: ``feed_fill_out`` and ``feed_spill_in``, each bit on the same track as its partner at the
   inner edge, so the nets between neighbours cross the channel straight;
 * south: scan.
+
+At the top, data and error pins sit on M5 straight above the slice pins, so above the mirrored
+``u_slice2`` and ``u_slice3`` the lanes run east to west. LSU data pins run along the south edge
+under the staging pair, LSU control and addresses, ``test_mode``, ``scan_en`` and the top's scan
+chains further west under the top region, and each slice's scan pins below it. Launch and register
+port pins are on the west edge within the north band's height.
 
 Track counts. The inner edge carries 1,088 pins. M4 and M6 give 1,771 and 1,328 tracks over the
 85 um edge, less the M6 straps, so the pins take about a third of them. The feedthrough takes 544
@@ -368,8 +384,10 @@ energy.
 The slice grid is the M1 and M2 rails with M5 and M6 straps every 5.4 um, which take 6% of the M5
 tracks and 12% of the M6 tracks; its supply pins are the M6 straps. The top grid has M7 straps
 over the whole die, M8 straps and M9 straps. Bumps sit in two rows 25 um above and below the
-strip's centre line; VDD and VSS columns alternate every 25 um, both bumps of a column are of one
-net, and each column has an M9 strap of its own net under both bumps. Sign-off feeds the drop
+strip's centre line; VDD and VSS columns alternate every 25 um from x = 14.72 um, VDD first (29
+columns, 58 bumps), both bumps of a column are of one net, and each column has an 8 um M9 strap of
+its own net under both bumps. M7 straps are 0.544 um wide and M8 straps 1.6 um, each at 10.8 um per
+net, and the top also has M5 and M6 straps outside the slices. Sign-off feeds the drop
 analysis at the M9 strap points under a 15 um square pad at each bump.
 
 Clocks, resets and test

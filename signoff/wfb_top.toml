@@ -1,4 +1,4 @@
-include = "signoff/wfb_top.limits.toml"
+include = ["signoff/wfb_top.limits.toml", "signoff/wfb_top.power.toml"]
 design = "designs/wfb_top.json"
 patience = 4
 
