@@ -18,7 +18,7 @@ routing is run. Records of each run are beside this table.
      - hold WNS (ps)
      - DRC
      - overflow
-     - cells
+     - cells, area (um2)
    * - slice_synthesis
      - wfb_slice
      - synthesis, depths 2, 4, 8
@@ -27,7 +27,7 @@ routing is run. Records of each run are beside this table.
      -
      -
      -
-     - 11,415 / 12,904 / 14,470
+     - 11,415 / 12,904 / 14,470; 4,833 / 5,073 / 5,498
    * - slice_place, depth 4
      - wfb_slice
      - global placement
@@ -36,7 +36,7 @@ routing is run. Records of each run are beside this table.
      - -0.2
      - not run
      - not recorded
-     - 14,368
+     - 14,368; 5,697
    * - slice_place, depth 8
      - wfb_slice
      - global placement
@@ -45,4 +45,22 @@ routing is run. Records of each run are beside this table.
      - -5.7
      - not run
      - 18.7% of tiles
-     - 15,742
+     - 15,742; 6,199
+   * - top_place, first
+     - wfb_top
+     - global placement
+     - -1,576.0 (constraint fault), core clock -2.7
+     - -68,536.6
+     - -3.6
+     - not run
+     - not recorded
+     - 34,544; 54,736 with the slices
+   * - top_place, second
+     - wfb_top
+     - global placement
+     - +9.8
+     - 0.0
+     - -1.0
+     - not run
+     - 40.7% of tiles
+     - 33,203; 54,613 with the slices

@@ -1,0 +1,76 @@
+Top placement
+=============
+
+Runs: ``make top-place top-report`` twice, four threads, with the slice abstract written from the
+placed slice (ideal clocks, placement parasitics, one corner a session) and the strip floorplan of
+the plan (729.43 x 98.82 um, slices at 8.04 um channels, ``u_slice2`` and ``u_slice3`` MY, the
+three SRAMs on the slices' south line). Figures rest on the slice abstract and on typical-only SRAM
+views, so they are estimates.
+
+First run
+---------
+
+The report's own lines::
+
+    worst slack max -1576.0
+    tns max -68536.6
+
+Diagnosis: almost all of it was one constraint. The ``reg_clk`` to ``clk`` bound of 1 ns was
+written clock to clock, so it also covered the register-port input ports, which carry their 2.5 ns
+input budget, and every path into ``u_reg_port.acc_*`` read -1,576 ps. The core clock's own worst
+slack was -2.7 ps (17 endpoints on ``launch_ready`` into the launch queue, which sits in the top
+region about 290 um from its west-edge pins). A placement region for the launch register at the
+west end of the north band made global placement diverge (GPL-0302), so it is not used.
+
+Fix: the register-port pins now end at ``reg_clk`` registers in ``wfb_reg_port``, and the
+crossing bounds name the registers of each clock. The bench passed all twelve runs after the
+change.
+
+Second run
+----------
+
+::
+
+    worst slack max 9.8
+    worst slack min -1.0
+    tns max 0.0
+    Design area 54613 um^2 76% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - WNS, all groups (ps)
+     - -1,576.0
+     - +9.8
+   * - TNS (ps)
+     - -68,536.6
+     - 0.0
+   * - hold WNS, fast corner, before repair (ps)
+     - -3.6
+     - -1.0
+   * - placed standard cells (no taps)
+     - 34,544
+     - 33,203
+   * - SLVT share
+     - 9.8%
+     - 8.5%
+
+The design area figure counts the four slices as macros. The top region is 51.5% utilized over the
+strip's height. The worst hold endpoints are the descriptor's ``wd_in`` pins, left to hold repair
+after the clock tree. ``cons_ready`` into ``u_slice0`` has 61 ps of setup slack.
+
+Open after this run:
+
+* The global placer's routability estimate shows 40.7% of tiles over capacity (total overflow
+  1,248). A trial global route with a harsher layer adjustment had not converged after 25 minutes
+  and was stopped. The congestion map has not been read yet; this is the first thing to settle
+  before the clock tree.
+* ``scan_en`` is left free in the flow so that shift paths get hold repair, which makes the flow
+  time it at 1 GHz into 6,060 flops and four slices; shift mode needs its own treatment there.
+* ``rst_n`` and ``reg_rst_n`` have no input delay, only the 1 ns bound, and ``check_setup`` names
+  them.
+* The top floorplan check (``make top-check``) passes: 6,102 scan flops on eight ``clk`` chains of
+  753 or 754 and the ``reg_clk`` chain.
