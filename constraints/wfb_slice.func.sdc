@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {![info exists ::env(WFB_SCAN_FREE)]} {
     # Functional mode: scan enable and test mode are held low.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # Scan enable and test mode only switch with the shift clock at 10 ns, so
+    # the flow repairs their hold and leaves their setup to the shift mode.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # DERATES

@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PROJECT_ROOT := $(abspath .)
 FLOW_BUILD := $(PROJECT_ROOT)/build/flow
 KIT_BUILD := $(PROJECT_ROOT)/build/kit
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
+comma := ,
 
 # KIT COPIES
 KIT_MACROS := fakeram7_256x34 fakeram_256x64 fakeram7_64x256
@@ -26,8 +27,11 @@ SLICE_DIR := $(FLOW_BUILD)/wfb_slice
 SLICE_CONFIG := $(PROJECT_ROOT)/flow/wfb_slice/config.mk
 
 # The platform assigns DONT_USE_CELLS with '=', so the list goes on the command
-# line. DFFHQx4 has no scan twin.
-SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# line. DFFHQx4 has no scan twin. The platform's *xp* pattern would also bar
+# the HB delay cells, which hold repair needs on the scan paths and at the
+# lane store inputs, so the other *xp* families are listed by initial.
+SLICE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
@@ -43,11 +47,16 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # STAGE KEYS
 # A stage runs again only when the hash of its inputs changes: the previous
-# stage's key, its own files and the settings named on the command line.
-# $(1) stage, $(2) previous key, $(3) files, $(4) result, $(5) command
+# stage's key, its own files, its own sections of the configuration and the
+# settings named on the command line.
+# $(1) configuration, $(2) sections
+config_section = awk -v sections="$(2)" -f flow/lib/config_section.awk $(1)
+
+# $(1) stage, $(2) previous key, $(3) files, $(4) result, $(5) command,
+# $(6) sections of the slice's configuration
 define run_stage
 	@mkdir -p $(SLICE_DIR)
-	@key=$$( { cat $(2) /dev/null; cat $(3); echo '$(SLICE_ORFS)'; } | sha256sum | cut -d' ' -f1 ); \
+	@key=$$( { cat $(2) /dev/null; cat $(3); $(call config_section,$(SLICE_CONFIG),$(6)); echo '$(SLICE_ORFS)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(SLICE_DIR)/$(1).key ] && [ -f $(4) ] && [ "$$(cat $(SLICE_DIR)/$(1).key)" = "$$key" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(4)"; \
 	else \
@@ -59,23 +68,47 @@ define run_stage
 endef
 
 SLICE_SYNTH_INPUTS := $(SLICE_RTL) $(KIT_BUILD)/lib/fakeram7_256x34.lib \
-  constraints/wfb_slice.func.sdc $(SLICE_CONFIG) flow/flow.mk
+  constraints/wfb_slice.func.sdc flow/lib/config_section.awk
 SLICE_FLOORPLAN_INPUTS := flow/lib/scan.tcl flow/lib/pins.tcl \
   $(addprefix flow/wfb_slice/,floorplan.tcl pdn.tcl pins.tcl)
 SLICE_PLACE_INPUTS := flow/lib/scan.tcl flow/wfb_slice/place.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-image \
+  slice-cts slice-grt slice-route slice-final slice-gds
 slice-synth: kit-libs
 	$(call run_stage,1_synth,,$(SLICE_SYNTH_INPUTS),$(SLICE_DIR)/1_synth.odb,\
-	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth,HEADER$(comma)SYNTHESIS$(comma)TIMING VIEWS)
 
 slice-floorplan: slice-synth
 	$(call run_stage,2_floorplan,$(SLICE_DIR)/1_synth.key,$(SLICE_FLOORPLAN_INPUTS),$(SLICE_DIR)/2_floorplan.odb,\
-	  $(SLICE_ORFS) do-floorplan)
+	  $(SLICE_ORFS) do-floorplan,FLOORPLAN)
 
 slice-place: slice-floorplan
 	$(call run_stage,3_place,$(SLICE_DIR)/2_floorplan.key,$(SLICE_PLACE_INPUTS),$(SLICE_DIR)/3_place.odb,\
-	  $(SLICE_ORFS) do-place)
+	  $(SLICE_ORFS) do-place,PLACEMENT)
+
+SLICE_CTS_INPUTS := flow/lib/clock_tree.tcl flow/wfb_slice/clock.tcl flow/wfb_slice/clock_repair.tcl
+SLICE_GRT_INPUTS := flow/wfb_slice/route.tcl
+
+slice-cts: slice-place
+	$(call run_stage,4_cts,$(SLICE_DIR)/3_place.key,$(SLICE_CTS_INPUTS),$(SLICE_DIR)/4_cts.odb,\
+	  $(SLICE_ORFS) do-cts,CLOCK TREE)
+
+slice-grt: slice-cts
+	$(call run_stage,5_1_grt,$(SLICE_DIR)/4_cts.key,$(SLICE_GRT_INPUTS),$(SLICE_DIR)/5_1_grt.odb,\
+	  $(SLICE_ORFS) do-5_1_grt,ROUTING)
+
+slice-route: slice-grt
+	$(call run_stage,5_route,$(SLICE_DIR)/5_1_grt.key,/dev/null,$(SLICE_DIR)/5_route.odb,\
+	  $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+slice-final: slice-route
+	$(call run_stage,6_final,$(SLICE_DIR)/5_route.key,/dev/null,$(SLICE_DIR)/6_final.odb,\
+	  $(SLICE_ORFS) do-finish)
+
+slice-gds: slice-final
+	$(call run_stage,6_gds,$(SLICE_DIR)/6_final.key,/dev/null,$(SLICE_DIR)/6_final.gds,\
+	  $(SLICE_ORFS) do-gds)
 
 # PLACED REVIEW
 slice-report: slice-place

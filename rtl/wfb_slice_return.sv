@@ -66,9 +66,12 @@ module wfb_slice_return
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] value;
 
+    // The gate opens on every push to the write slot, also when the push goes
+    // straight to the head, so that cons_ready stays off the gate's enable. The
+    // entry is then written but not marked valid.
     wfb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (queue_push && write_slot[slot]),
+      .enable    (push && write_slot[slot]),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -90,18 +93,15 @@ module wfb_slice_return
   end
 
   // HEAD
-  logic                  head_clk;
+  // The head takes cons_ready late in the cycle, after the top's crossing, so
+  // it is loaded through a data enable on the free clock and not through a
+  // clock gate, whose clock arrives ahead of the registers.
   logic [ENTRY_BITS-1:0] head;
 
-  wfb_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .test_mode (test_mode),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head <= queue_busy ? queue_head : push_entry;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= queue_busy ? queue_head : push_entry;
+    end
   end
 
   assign cons_data = head[255:0];

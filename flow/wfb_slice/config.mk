@@ -29,11 +29,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 133.92 x 84.24 um (2,480 sites by 312 rows), sized for 52% once the
+# Core 147.42 x 84.24 um (2,730 sites by 312 rows), sized for 52% once the
 # tree and hold buffers are in, inside a 0.54 um ring that keeps the supply
 # straps off the pins.
-export DIE_AREA = 0 0 135.0 85.32
-export CORE_AREA = 0.54 0.54 134.46 84.78
+export DIE_AREA = 0 0 148.5 85.32
+export CORE_AREA = 0.54 0.54 147.96 84.78
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_FLOW)/pins.tcl
@@ -49,6 +49,12 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(SLICE_FLOW)/clock.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl

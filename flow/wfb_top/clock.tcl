@@ -1,7 +1,16 @@
-# Port budgets count from the registers' mean clock arrival, which exists only
-# once the tree is built, so the constraints are read again before repair.
-set ::clock_tree_built 1
-read_sdc $::env(WFB_TOP_SDC)
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
+source [file join [file dirname [info script]] .. lib clock_tree.tcl]
+
+# CLOCK TREE PLAN
+# clk enters on the north edge above the top region. The tree builder gets
+# only the top's own registers and clock gates, estimated on M5 as in the
+# slice. The three SRAMs and the four slices leave the tree during its
+# build. After it, each SRAM gets a buffer of its own fed from the tree
+# near its clock pin, and each slice gets a repeated trunk along the north
+# band from the clock port. The top's tree is then delayed at its root, or
+# the trunks at their start, until the top's registers and the slices'
+# registers have the same mean latency. reg_clk reaches only top registers
+# and gets a plain tree.
+set_wire_rc -clock -layer M5
+set ::wfb_ram_clocks [detach_clock_pins {fakeram_256x64 fakeram7_64x256} clk]
+set ::wfb_slice_clocks [detach_clock_pins wfb_slice clk]
+puts "Clock: [llength $::wfb_ram_clocks] SRAM and [llength $::wfb_slice_clocks] slice clock pins held out of the tree"

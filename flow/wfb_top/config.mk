@@ -48,8 +48,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_ABSTRACT)/w
 # strap end lies outside the die.
 export TOP_CHANNEL = 8.0
 export TOP_SOUTH_MARGIN = 3.0
-export DIE_AREA = 0 0 729.432 98.82
-export CORE_AREA = 0 0.27 729.432 98.55
+export DIE_AREA = 0 0 784.404 98.82
+export CORE_AREA = 0 0.27 784.404 98.55
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
@@ -70,6 +70,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

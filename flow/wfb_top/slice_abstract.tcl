@@ -20,10 +20,27 @@ foreach variable $libs {
 read_db $::env(ABSTRACT_DB)
 
 # The SDC is the slice's own without set_driving_cell, which the timing model
-# would otherwise count into every arc.
-read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# would otherwise count into every arc. With the routed slice the clocks are
+# propagated through its tree, so every arc holds the slice's own insertion
+# delay. The placed slice only gives the ports for synthesis.
+if {$::env(ABSTRACT_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ABSTRACT_SDC)
+    read_spef $::env(ABSTRACT_SPEF)
+
+    # INSERTION DELAY
+    # The top's clock script balances its own registers against the slice's
+    # registers with this figure, the mean latency from the clk pin.
+    set insertion [mean_clock_arrival clk]
+    set handle [open $::env(ABSTRACT_DIR)/wfb_slice_$corner.insertion w]
+    puts $handle [format %.1f $insertion]
+    close $handle
+    puts [format "Slice insertion delay at %s: %.1f ps" $corner $insertion]
+} else {
+    read_sdc $::env(ABSTRACT_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(ABSTRACT_DIR)

@@ -1,0 +1,9 @@
+# GLOBAL ROUTING
+# The feedthrough and the north-edge stubs cross the slice on M5 and M6, so
+# those layers keep more of their tracks for signals than the lower ones,
+# which carry the pin access of 15,000 cells and the store channels.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15

@@ -1,0 +1,107 @@
+source [file join [file dirname [info script]] .. lib clock_tree.tcl]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+buffer_from_leaves $::wfb_ram_clocks BUFx4_ASAP7_75t_L 2
+
+# ROOT DELAY
+# The top's tree and the SRAM buffers hang below a delay chain at the port,
+# which is sized below once the trunks are measured. It starts empty.
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+# SLICE TRUNKS
+# Each trunk runs 5 um above the slices' north edge, in the north band,
+# with a buffer every 60 um, and turns down to the slice's clk pin.
+set slice_top 0
+foreach record $::wfb_slice_clocks {
+    set slice_top [expr {max($slice_top, [[[$block findInst [lindex $record 0]] getBBox] yMax])}]
+}
+set band_y [expr {$slice_top + 5 * $units}]
+foreach record $::wfb_slice_clocks {
+    lassign $record inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set count [build_trunk $port_net $iterm BUFx12f_ASAP7_75t_L [list $port_x $band_y] 60.0 "clkbuf_trunk_$inst_name"]
+    puts "Clock: $inst_name/$pin_name on a trunk of $count buffers"
+}
+detailed_placement
+
+# BALANCE
+# The slices' mean register latency is the trunk's arrival at the pin plus
+# the slice's own insertion delay, written with its abstract. Every trunk is
+# padded to the latest one, and then either the trunks or the top's tree are
+# delayed until the two means agree within one buffer's delay.
+set ::clock_tree_built 1
+read_sdc $::env(WFB_TOP_SDC)
+estimate_parasitics -placement
+set handle [open $::env(SLICE_ABSTRACT)/wfb_slice_slow.insertion]
+set slice_insertion [string trim [read $handle]]
+close $handle
+
+proc slice_arrivals {} {
+    set arrivals {}
+    foreach record $::wfb_slice_clocks {
+        dict set arrivals [lindex $record 0] [pin_arrival [join [lrange $record 0 1] /]]
+    }
+    return $arrivals
+}
+
+set pad_master BUFx4_ASAP7_75t_L
+set arrivals [slice_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set top_latency [mean_clock_arrival clk slow]
+puts [format "Clock: top registers %.1f ps, slice pins %s, slice insertion %s ps" $top_latency $arrivals $slice_insertion]
+
+# One pad buffer's delay, measured on a trial buffer at the first trunk.
+set first [lindex $::wfb_slice_clocks 0]
+set first_iterm [[$block findInst [lindex $first 0]] findITerm [lindex $first 1]]
+set before [pin_arrival [join [lrange $first 0 1] /]]
+set trial [insert_chain [$first_iterm getNet] 1 $pad_master [[$block findInst clkbuf_trunk_[lindex $first 0]_0] getLocation] pad_trial [list $first_iterm]]
+estimate_parasitics -placement
+set step [expr {max(5.0, [pin_arrival [join [lrange $first 0 1] /]] - $before)}]
+set trial_inst [$block findInst pad_trial_0]
+$first_iterm disconnect
+$first_iterm connect [[$trial_inst findITerm A] getNet]
+odb::dbInst_destroy $trial_inst
+odb::dbNet_destroy $trial
+puts [format "Clock: one %s adds %.1f ps" $pad_master $step]
+
+set slice_latency [expr {$latest + $slice_insertion}]
+set root_pad [expr {max(0, int(round(($slice_latency - $top_latency) / $step)))}]
+set trunk_pad [expr {max(0, int(round(($top_latency - $slice_latency) / $step)))}]
+foreach record $::wfb_slice_clocks {
+    lassign $record inst_name pin_name
+    set count [expr {$trunk_pad + int(round(($latest - [dict get $arrivals $inst_name]) / $step))}]
+    if {$count > 0} {
+        set first_buffer [$block findInst clkbuf_trunk_${inst_name}_0]
+        insert_chain $port_net $count $pad_master [$first_buffer getLocation] "clkbuf_pad_$inst_name" \
+            [list [$first_buffer findITerm A]]
+    }
+    puts "Clock: $inst_name trunk padded by $count buffers"
+}
+if {$root_pad > 0} {
+    set root_loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![string match clkbuf_trunk_* [[$iterm getInst] getName]] \
+                && ![string match clkbuf_pad_* [[$iterm getInst] getName]]} {
+            lappend root_loads $iterm
+        }
+    }
+    insert_chain $port_net $root_pad $pad_master [list $port_x $band_y] clkbuf_root_pad $root_loads
+}
+puts "Clock: top tree delayed by $root_pad buffers"
+detailed_placement
+estimate_parasitics -placement
+puts [format "Clock: top registers %.1f ps, slice pins %s after balancing" [mean_clock_arrival clk slow] [slice_arrivals]]
+
+# REPAIR
+# Port budgets count from the registers' mean clock arrival, so the
+# constraints are read again before repair.
+read_sdc $::env(WFB_TOP_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
