@@ -12,11 +12,15 @@ SIGNOFF := signoff run
 ci:
 	bash scripts/run_ci.sh
 
+# Both levels to GDS, the sign-off command on each, then the own checks
+signoff:
+	bash scripts/run_signoff.sh
+
 # FUNCTION
 bench-slice:
-	$(SIGNOFF) signoff/wfb_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) signoff/wfb_slice.toml --only lock,design,bench,coverage,mutants
 bench-top:
-	$(SIGNOFF) signoff/wfb_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) signoff/wfb_top.toml --only lock,design,bench,coverage,mutants
 
 # CONSTRAINTS BEFORE ROUTING
 early-slice: slice-place

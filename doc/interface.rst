@@ -144,6 +144,7 @@ A record is accepted at each edge with ``prod_valid`` and ``prod_ready`` high. T
 it a slot at that edge. ``prod_ready`` is low when any of these holds:
 
 * the core is in reset, or BIST is running;
+* for one cycle after any BIST start request, also one that is refused;
 * no slot may be allocated (see below);
 * the write staging FIFO or the mask and tag FIFO could overflow.
 
@@ -282,7 +283,9 @@ a fill request with the image address. The load-store unit returns the three bea
 outstanding. The buffer writes the record back unchanged, parity included, into any free slot and
 puts its launch word, with the new slot, in the launch queue in the same cycle. The fill never
 takes the slot that a producer transfer is given at the same edge. A parity error in
-a spilled record is therefore reported to its consumer.
+a spilled record is therefore reported to its consumer. When no slot is free, the refill waits with
+its beats held and nothing else is announced meanwhile. The first slot that a read frees then goes
+to the refill, since producers cannot take the reserved slots.
 
 ``lsu_spill_ack`` when no beat is unacknowledged, and ``lsu_fill_valid`` when no fill beat is
 expected, are ignored and set ``ERROR.LSU_PROTOCOL``. ``lsu_fill_ready`` is low while no fill beat
@@ -435,8 +438,11 @@ Writing 1 to ``BIST_CTRL[0]`` asks for BIST. It starts only when the buffer is i
 free, the staging FIFOs and launch queue empty, no response outstanding, no record spilled, being
 spilled or being refilled, and no LSU beat or acknowledgement outstanding. Then ``RUNNING`` is set,
 ``DONE``, ``PASS``, ``REFUSED`` and the fail registers are cleared, and March C- runs on all 35
-macros with all-zero and all-one data backgrounds. When it ends (about 2,600 cycles), ``RUNNING``
-clears and ``DONE`` is set, with ``PASS`` set if no macro failed. If the buffer is not idle, BIST
+macros with all-zero and all-one data backgrounds. When it ends, ``RUNNING`` clears and ``DONE``
+is set, with ``PASS`` set if no macro failed. A run started while the buffer is idle holds
+``prod_ready`` low for exactly 2,570 consecutive ``clk`` cycles, from the edge at which the start
+takes effect to the edge at which ``prod_ready`` rises again: one cycle to start, one to clear,
+2,560 for March C- (ten accesses to each of 256 words) and eight to collect the slices' fail flags. If the buffer is not idle, BIST
 does not start: ``REFUSED`` is set and the other bits and fail registers keep their values. A
 start while BIST is running is ignored.
 

@@ -481,10 +481,11 @@ from the interface note and not from the RTL. The same bench tests the slices wh
    * - ``test=spill``
      - long dispatcher stall with back-pressure on every port, more spills than the fill reserve,
        a launch word held across the trigger, the 64-image limit, fills beside producer transfers,
-       the spill loop and the backlog drain of the model checks
+       the spill loop and the backlog drain of the model checks, and a refill that waits with its
+       beats held until a read frees a slot, which then takes exactly that slot
    * - ``test=bist``
      - BIST of all 35 macros through the register port, refused starts with traffic, spilled
-       records and outstanding LSU work
+       records and outstanding LSU work, and the exact BIST length of 2,570 cycles
    * - ``test=registers``
      - every register, spill base writes ignored while enabled or busy, LSU protocol errors
    * - ``test=parity``
@@ -501,17 +502,21 @@ from the interface note and not from the RTL. The same bench tests the slices wh
 Two planted faults check the bench itself: a stuck bit in the staging SRAM model, which the BIST
 run reports, and an unchecked parity half, which the injection run catches.
 
-Known weaknesses. The mutation check leaves these survivors. For all but one we found no behaviour
-stated in the interface note that shows them on working memories:
+Known weaknesses. The mutation check leaves these survivors. We found no behaviour stated in the
+interface note that shows them on working memories:
 
-* the BIST controller's last-address compare with one address bit inverted, which skips addresses
-  0 and 1 in the downward March elements;
 * a slice's BIST background stuck at zero, so the all-ones background is never written;
 * a lane data register clock gate enable stuck at one, which changes only power;
-* the fill slot search's found flag stuck at one, which has not been analysed yet and stays open
-  for a better test;
-* in the slice, the reset of the BIST operation register, a redundant bad-read term in the
-  expansion select (the top already forces the mask to zero), and a write enable of a store above
-  the active count.
+* in the slice, the reset of the BIST operation register (its reads are discarded while the rest
+  of the read pipeline is still in reset), a redundant bad-read term in the expansion select (the
+  top never sends a bad read with a non-zero mask), and a write enable of a store above the
+  active count, whose word carries no meaning.
 
-The first two need a faulty macro to show, and the bench cannot plant one inside the design.
+The background survivor needs a faulty macro to show, and the bench cannot plant one inside the
+design. Two earlier survivors are now caught: the fill slot search's found flag stuck at one, by
+the refill case of ``test=spill``, and the BIST controller's last-address compare with one address
+bit inverted, by the exact BIST length that ``test=bist`` checks.
+
+Coverage at both levels is above 99% of lines and branches. The top misses only the BIST mismatch
+branches of the descriptor and staging wrappers, which need a faulty macro, and the saturation of
+the spill delay counter after 65,535 cycles.

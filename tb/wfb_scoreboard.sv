@@ -40,6 +40,9 @@ module wfb_scoreboard
   bit armed = 0;                    // outputs are judged once the first reset has acted
   longint bist_mark = NEVER;         // first edge at which BIST must hold the ready outputs low
   longint ready_after_mark = NEVER;
+  bit bist_timing = 0;              // timing the prod_ready low stretch of a BIST run
+  longint ready_low_from = NEVER;
+  longint ready_low_cycles = -1;
   int expect_latency = 0;
   int worst_latency = 0;
   longint last_activity = 0;
@@ -129,6 +132,14 @@ module wfb_scoreboard
       // BIST
       if (next_edge >= bist_mark && ready_after_mark == NEVER && (prod_ready || cons_req_ready || lsu_fill_ready))
         ready_after_mark = next_edge;
+      if (bist_timing) begin
+        if (!prod_ready && ready_low_from == NEVER) begin
+          ready_low_from = next_edge;
+        end else if (prod_ready && ready_low_from != NEVER) begin
+          ready_low_cycles = next_edge - ready_low_from;
+          bist_timing = 0;
+        end
+      end
 
       // PRODUCER
       if (prod_valid && prod_ready) begin

@@ -473,11 +473,21 @@ module wfb_tb;
   endtask
 
   // BIST
+  // March C- takes 2,560 of these cycles. The rest are the start, the clear and the wait for the
+  // slices' fail flags.
+  localparam int BIST_READY_LOW_CYCLES = 2570;
+
   task automatic bist_start(bit expect_start, string what);
     logic [31:0] status;
     longint poll_edge;
     int polls = 0;
     if (expect_start) begin
+      // the stretch is timed from an idle buffer, so prod_ready must be high before the start
+      if (!prod_ready)
+        fail($sformatf("bench error: %s: prod_ready low before the BIST start", what));
+      scoreboard.ready_low_from = NEVER;
+      scoreboard.ready_low_cycles = -1;
+      scoreboard.bist_timing = 1;
       write_register(REG_BIST_CTRL, 32'h1);
       model.bist_status = 4'b0001;
       model.bist_fail_slice = '0;
@@ -507,11 +517,20 @@ module wfb_tb;
         end
       end
       scoreboard.bist_mark = NEVER;
+      if (scoreboard.ready_low_from == NEVER)
+        fail($sformatf("%s: BIST ended but prod_ready never went low", what));
+      else if (scoreboard.ready_low_cycles < 0)
+        fail($sformatf("%s: prod_ready still low after DONE was read, %0d cycles after it fell", what,
+                       scoreboard.next_edge - scoreboard.ready_low_from));
+      else if (scoreboard.ready_low_cycles != BIST_READY_LOW_CYCLES)
+        fail($sformatf("%s: prod_ready was low for %0d cycles from edge %0d, expected exactly %0d", what,
+                       scoreboard.ready_low_cycles, scoreboard.ready_low_from, BIST_READY_LOW_CYCLES));
+      scoreboard.bist_timing = 0;
       model.bist_status = 4'b0110;
       model.pointer_known = 0;
       check_register(REG_BIST_FAIL_SLICE, what);
       check_register(REG_BIST_FAIL_TOP, what);
-      note($sformatf("%s: BIST passed after about %0d cycles", what, 200 * polls));
+      note($sformatf("%s: BIST passed, prod_ready low for %0d cycles", what, scoreboard.ready_low_cycles));
     end else begin
       write_register(REG_BIST_CTRL, 32'h1);
       model.bist_status[BIST_REFUSED] = 1;

@@ -197,6 +197,7 @@ task automatic test_spill();
 
   fill_beside_producer();
   spill_loop();
+  fill_without_slot();
 
   // a backlog drains and the ring returns to one access per cycle
   note("spill: backlog after a stall without spilling");
@@ -225,6 +226,68 @@ task automatic test_spill();
                      records));
   end
   traffic_off();
+endtask
+
+// The ring is left with only the four reserved slots free and 64 records spilled. With consumers idle, the
+// dispatcher takes the four queued words and four refills, which use up the reserve. The next refill has its
+// beats in but no free slot, so nothing more may launch until a read frees a slot, and that slot is the refill's.
+task automatic fill_without_slot();
+  longint launches_before;
+  logic [31:0] status;
+  note("spill: refills with no free slot left");
+  configure_spill(8, 1, 1);
+  ports_open();
+  producer.mask_mode = 1;
+  producer.limit = -1;
+  producer.offer_percent = 100;
+  consumer.request_percent = 0;
+  dispatcher.stall = 1;
+  wait_produced(producer.sent + SLOTS - RESERVE + IMAGES, 8000, "refill without a slot");
+  wait_quiet(80, 4000, "refill without a slot");
+  if (model.spilled_records() != IMAGES)
+    fail($sformatf("spill: %0d records spilled with the ring full and the dispatcher stalled, expected 64",
+                   model.spilled_records()));
+  check_register(REG_STATUS, "with the reserve free and 64 images outstanding");
+
+  // the reserve goes to the first four refills
+  producer.offer_percent = 0;
+  launches_before = model.total_launches;
+  dispatcher.stall = 0;
+  wait_edges(8);
+  wait_quiet(80, 4000, "refill without a slot");
+  if (model.total_launches - launches_before != QUEUE_WORDS + RESERVE)
+    fail($sformatf("spill: %0d launches with consumers idle, expected %0d (the queued words and one refill for each reserved slot)",
+                   model.total_launches - launches_before, QUEUE_WORDS + RESERVE));
+  if (model.unlaunched.size() == 0 || !model.unlaunched[0].spilled || model.unlaunched[0].filled_at == NEVER)
+    fail("spill: the next refill had not received its fill beats, so the case did not arise");
+  read_register(REG_STATUS, status);
+  if (status[8:0] != 0)
+    fail($sformatf("spill: STATUS shows %0d free slots after the reserve was used, expected none", status[8:0]));
+
+  // each read frees the one slot that the next refill may take
+  for (int i = 0; i < 4; i++) begin
+    int slot = consumer.pick_good();
+    wfb_record refill;
+    int waited = 0;
+    launches_before = model.total_launches;
+    read_slot(slot);
+    while (model.total_launches == launches_before) begin
+      @(posedge drive_tick);
+      waited++;
+      if (waited > 400)
+        fail($sformatf("spill: no refill was announced within 400 cycles of the read that freed slot %0d", slot));
+    end
+    refill = model.taken_history[model.taken_history.size() - 1];
+    if (!refill.spilled || refill.slot != slot)
+      fail($sformatf("spill: %s was announced in slot %0d, but slot %0d was the only free one",
+                     refill.name(), refill.slot, slot));
+    wait_edges(20);
+    if (model.total_launches != launches_before + 1)
+      fail($sformatf("spill: %0d launches after the read that freed slot %0d, expected one",
+                     model.total_launches - launches_before, slot));
+  end
+  drain(10000, "refill without a slot");
+  check_all_registers("after refills that waited for free slots");
 endtask
 
 function automatic wfb_record accepted_at(longint cycle);
