@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include flow/top.mk
 include model/model.mk
+include tests/netlist/netlist.mk
 
 SIGNOFF := signoff run
 

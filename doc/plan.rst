@@ -395,14 +395,35 @@ Clocks, resets and test
 
 ``clk`` enters on the north edge above the top region and ``reg_clk`` on the west edge. The
 ``clk`` tree is balanced across the hierarchy, counting the slices' registers and lane stores, to
-the specification's 100 ps of skew. Each reset is asserted asynchronously and released through a
+the specification's 100 ps of skew.
+
+Inside the slice the tree builder puts the 31 clock gates on one tree and the free flops on another
+from the same root, and each gate drives a subtree of its own. A gate's clock pin therefore arrives
+140 to 250 ps ahead of the flops, at about 320 ps, so no gate enable may depend on a late input
+such as ``cons_ready``. The return buffer's entry gates open on every push to the write slot for
+that reason, and its head register loads through a data enable. The lane stores are taken off the
+clock net while the tree is built. Each then gets a buffer of its own beside its clock pin, fed two
+levels above the nearest leaf buffer, which clocks it among the flops that feed it (see the slice
+clock run). The stores need 50 ps of hold at their inputs, which hold repair adds.
+
+At the top the tree builder gets only the top's registers and gates. The three SRAMs get buffers
+as in the slice, and each slice gets a repeated trunk from the clock port along the north band to
+its ``clk`` pin, with a buffer every 60 um. The slice's abstract records its own insertion delay
+(the mean latency from ``clk`` to its registers at the slow corner). The clock script pads the
+shorter trunks to the longest one, and then delays either the trunks or the top's tree at its
+root, so that the slices' registers and the top's registers have the same mean latency. The
+balance is made at the slow corner only. Each reset is asserted asynchronously and released through a
 two-stage synchronizer in its own domain. Flops are reset synchronously, because the ASAP7 scan
 flops have no asynchronous reset, and the asynchronously asserted synchronizer output also forces
 every ready and valid output of its domain low. The slices take the top's synchronized reset as a
 synchronous input.
 
 Every flop is on a scan chain except the synchronizer and reset synchronizer stages. Each slice has
-eight chains, the top eight on ``clk`` and one on ``reg_clk``. The scan flop (SDFH) has only an
+eight chains, the top eight on ``clk`` and one on ``reg_clk``. Chains are stitched after global
+placement, each through one eighth of its domain's flops from west to east. Within that stripe a
+chain takes the flops of one clock gate after another and snakes through each group in 2 um
+columns, so that neighbours on a chain mostly share a branch of the tree and the shift paths need
+little hold repair. The scan flop (SDFH) has only an
 inverted output, so chains invert. Clock gates are ICG cells whose test enable is ``test_mode``.
 In ``shift`` both clocks run at 10 ns.
 

@@ -74,7 +74,7 @@ SLICE_FLOORPLAN_INPUTS := flow/lib/scan.tcl flow/lib/pins.tcl \
 SLICE_PLACE_INPUTS := flow/lib/scan.tcl flow/wfb_slice/place.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-image \
-  slice-cts slice-grt slice-route slice-final slice-gds
+  slice-cts slice-grt slice-route slice-final slice-gds slice-image-routed
 slice-synth: kit-libs
 	$(call run_stage,1_synth,,$(SLICE_SYNTH_INPUTS),$(SLICE_DIR)/1_synth.odb,\
 	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth,HEADER$(comma)SYNTHESIS$(comma)TIMING VIEWS)
@@ -124,5 +124,13 @@ slice-image: slice-place
 	$(call run_stage,3_image,$(SLICE_DIR)/3_place.key,flow/lib/layout_image.py,$(FLOW_BUILD)/wfb_slice_placed.png,\
 	  echo 'read_db $(SLICE_DIR)/3_place.odb; write_def $(SLICE_DIR)/3_place.def; exit' | openroad -no_splash && \
 	  LAYOUT_DEF=$(SLICE_DIR)/3_place.def LAYOUT_PNG=$(FLOW_BUILD)/wfb_slice_placed.png \
+	  LAYOUT_LEFS="$(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef)" \
+	  klayout -b -r flow/lib/layout_image.py)
+
+# The routed slice: outlines and the signal layers.
+slice-image-routed: slice-final
+	$(call run_stage,6_image,$(SLICE_DIR)/6_final.key,flow/lib/layout_image.py,$(FLOW_BUILD)/wfb_slice_routed.png,\
+	  LAYOUT_DEF=$(SLICE_DIR)/6_final.def LAYOUT_PNG=$(FLOW_BUILD)/wfb_slice_routed.png \
+	  LAYOUT_SHOWN="OUTLINE M2 M3 M4 M5 M6" \
 	  LAYOUT_LEFS="$(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef)" \
 	  klayout -b -r flow/lib/layout_image.py)

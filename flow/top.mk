@@ -67,7 +67,7 @@ SLICE_VIEWS := $(SLICE_ABSTRACT)/wfb_slice.lef \
   $(addprefix $(SLICE_ABSTRACT)/wfb_slice_,slow.lib typical.lib fast.lib)
 
 .PHONY: slice-ports top-abstract top-synth top-floorplan top-place top-report top-image top-check \
-  top-cts top-grt top-route top-final top-gds top-power-sources
+  top-cts top-grt top-route top-final top-gds top-power-sources top-image-routed
 slice-ports: slice-place
 	$(call run_top_stage,$(SLICE_PORTS),ports,$(SLICE_DIR)/3_place.key,\
 	  flow/wfb_top/slice_abstract.tcl constraints/wfb_slice.func.sdc,$(SLICE_PORTS)/wfb_slice_slow.lib,\
@@ -156,5 +156,12 @@ top-image: top-place
 	$(call run_top_stage,$(TOP_DIR),3_image,$(TOP_DIR)/3_place.key,flow/lib/layout_image.py,$(FLOW_BUILD)/wfb_top_placed.png,\
 	  echo 'read_db $(TOP_DIR)/3_place.odb; write_def $(TOP_DIR)/3_place.def; exit' | openroad -no_splash && \
 	  LAYOUT_DEF=$(TOP_DIR)/3_place.def LAYOUT_PNG=$(FLOW_BUILD)/wfb_top_placed.png \
+	  LAYOUT_LEFS="$(TOP_LEFS)" \
+	  klayout -b -r flow/lib/layout_image.py)
+
+top-image-routed: top-final
+	$(call run_top_stage,$(TOP_DIR),6_image,$(TOP_DIR)/6_final.key,flow/lib/layout_image.py,$(FLOW_BUILD)/wfb_top_routed.png,\
+	  LAYOUT_DEF=$(TOP_DIR)/6_final.def LAYOUT_PNG=$(FLOW_BUILD)/wfb_top_routed.png \
+	  LAYOUT_SHOWN="OUTLINE M2 M3 M4 M5 M6 M7" \
 	  LAYOUT_LEFS="$(TOP_LEFS)" \
 	  klayout -b -r flow/lib/layout_image.py)

@@ -142,7 +142,7 @@ if {[llength $stages] != 2 || $descriptor eq ""} {
         fail "staging pair is [$west getOrient] and [$east getOrient], expected MY and R0"
     }
     set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    if {$channel < 16.0 || $channel > 24.0} {
+    if {$channel < 26.0 || $channel > 34.0} {
         fail "staging register channel is $channel um"
     }
     # The descriptor's pins (its west side, mirrored to the east) face the logic.

@@ -67,6 +67,7 @@ load_ff = 10.0
 [[macro]]
 name = "wfb_slice"
 lef = "build/flow/wfb_slice_abstract/wfb_slice.lef"
+gds = "build/flow/wfb_slice/6_final.gds"
 lib = { slow = "build/flow/wfb_slice_abstract/wfb_slice_slow.lib", typical = "build/flow/wfb_slice_abstract/wfb_slice_typical.lib", fast = "build/flow/wfb_slice_abstract/wfb_slice_fast.lib" }
 
 # Run-time Liberty copies without internal power, so that power.macro_mw is each macro's whole figure

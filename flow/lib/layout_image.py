@@ -18,9 +18,10 @@ view.max_hier()
 
 
 # LAYERS
-# Cells by their M1, keep-outs, pins and the M5 and M6 straps only: the other
-# layers of every cell would cover the picture.
-shown = {"OUTLINE", "M1", "PLACEMENT_BLK", "M5", "M6", "M4.PIN", "M5.PIN", "M6.PIN"}
+# Cells by their M1, keep-outs, pins and the M5 and M6 straps by default: the
+# other layers of every cell would cover the picture. A routed picture names
+# its layers in LAYOUT_SHOWN.
+shown = set(os.environ.get("LAYOUT_SHOWN", "OUTLINE M1 PLACEMENT_BLK M5 M6 M4.PIN M5.PIN M6.PIN").split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -166,25 +166,43 @@ proc flop_y {flop} {
     lindex [$flop getLocation] 1
 }
 
+# The net on a flop's clock pin: the free clock or a clock gate's output.
+proc flop_clock_net {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    return [$net getName]
+}
+
 # Chains by location: the flops are cut into count vertical stripes, west to
-# east, and each chain snakes through its stripe in columns of column_um.
+# east. Within its stripe each chain takes the flops of one clock net after
+# another, and snakes through each net's flops in columns of column_um.
+# Neighbours on a chain then mostly share a branch of the clock tree, so the
+# shift paths need little hold repair.
 proc chains_by_location {flops count column_um} {
     set column [expr {int($column_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set chains {}
     foreach stripe [split_chains [lsort -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} $flops] $count] {
-        set columns {}
+        set groups {}
         foreach flop $stripe {
-            dict lappend columns [expr {[flop_x $flop] / $column}] $flop
+            dict lappend groups [flop_clock_net $flop] $flop
         }
         set ordered {}
         set upward 1
-        foreach key [lsort -integer [dict keys $columns]] {
-            set members [lsort -command {apply {{a b} {expr {[flop_y $a] - [flop_y $b]}}}} [dict get $columns $key]]
-            if {!$upward} {
-                set members [lreverse $members]
+        foreach group [lsort [dict keys $groups]] {
+            set columns {}
+            foreach flop [dict get $groups $group] {
+                dict lappend columns [expr {[flop_x $flop] / $column}] $flop
             }
-            lappend ordered {*}$members
-            set upward [expr {!$upward}]
+            foreach key [lsort -integer [dict keys $columns]] {
+                set members [lsort -command {apply {{a b} {expr {[flop_y $a] - [flop_y $b]}}}} [dict get $columns $key]]
+                if {!$upward} {
+                    set members [lreverse $members]
+                }
+                lappend ordered {*}$members
+                set upward [expr {!$upward}]
+            }
         }
         lappend chains $ordered
     }

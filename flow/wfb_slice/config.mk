@@ -58,3 +58,8 @@ export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl
+# The 544 feedthrough nets cross the slice in 150 ps. On the lower layers
+# they took 300 ps, so timing-critical nets are routed first and with
+# resistance in view, which lifts them to M5 and M6.
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10

@@ -23,7 +23,17 @@ set store_width [microns [$store_master getWidth]]
 set store_height [microns [$store_master getHeight]]
 set channel 14.0
 set pair_width [expr {2 * $store_width + $channel}]
-set pair_pitch [expr {$core_width / 4}]
+
+# Neighbouring pairs stand 2 um apart, their keep-outs touching, and the
+# width left over goes to the two ends of the row. The inner (east) end gets
+# three fifths of it, because the 1,088 inner-edge pins beside the east
+# store must turn up to M5 and M6 there, where M4 is blocked by the store.
+# With the pairs spread evenly, 2.5 um at each end, global routing kept 17
+# overflowing cells at the inner edge after 20 iterations.
+set pair_gap 2.0
+set spare [expr {$core_width - 4 * $pair_width - 3 * $pair_gap}]
+set west_end [expr {0.4 * $spare}]
+set pair_pitch [expr {$pair_width + $pair_gap}]
 
 set stores {}
 foreach inst [$block getInsts] {
@@ -38,7 +48,7 @@ if {[llength $stores] != 8} {
 
 set pair_left {}
 for {set pair 0} {$pair < 4} {incr pair} {
-    set x [expr {$core_left + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2}]
+    set x [expr {$core_left + $west_end + $pair * $pair_pitch}]
     lappend pair_left $x
     place_macro -macro_name [lindex $stores [expr {2 * $pair}]] \
         -location [list $x $core_bottom] -orientation MY
@@ -58,3 +68,24 @@ foreach name $stores {
         [expr {min([$box xMax] + [dbu $keepout], [$core xMax])}] \
         [expr {min([$box yMax] + [dbu $keepout], [$core yMax])}]
 }
+
+# CHANNEL MOUTHS
+# Global routing overflowed where the store pin channels open to the north
+# and beside the east store at the inner end, where every wire leaves on M5
+# and M6 over the stores. Soft blockages keep global placement out of the
+# top 10 um of each channel and of the inner end beside the stores, so that
+# only the cells that legalization and repair add stand there.
+set store_top [expr {[[[$block findInst [lindex $stores 0]] getBBox] yMax] + [dbu $keepout]}]
+set mouth [dbu 10.0]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west [[$block findInst [lindex $stores [expr {2 * $pair}]]] getBBox]
+    set east [[$block findInst [lindex $stores [expr {2 * $pair + 1}]]] getBBox]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {[$west xMax] + [dbu $keepout]}] [expr {$store_top - $mouth}] \
+        [expr {[$east xMin] - [dbu $keepout]}] $store_top]
+    $blockage setSoft
+}
+set blockage [odb::dbBlockage_create $block \
+    [expr {[[[$block findInst [lindex $stores end]] getBBox] xMax] + [dbu $keepout]}] [$core yMin] \
+    [$core xMax] $store_top]
+$blockage setSoft

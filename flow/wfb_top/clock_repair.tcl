@@ -55,18 +55,21 @@ set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set top_latency [mean_clock_arrival clk slow]
 puts [format "Clock: top registers %.1f ps, slice pins %s, slice insertion %s ps" $top_latency $arrivals $slice_insertion]
 
-# One pad buffer's delay, measured on a trial buffer at the first trunk.
+# One pad buffer's delay, measured on a trial buffer at the start of the
+# first trunk.
 set first [lindex $::wfb_slice_clocks 0]
-set first_iterm [[$block findInst [lindex $first 0]] findITerm [lindex $first 1]]
-set before [pin_arrival [join [lrange $first 0 1] /]]
-set trial [insert_chain [$first_iterm getNet] 1 $pad_master [[$block findInst clkbuf_trunk_[lindex $first 0]_0] getLocation] pad_trial [list $first_iterm]]
+set first_pin [join [lrange $first 0 1] /]
+set first_buffer [$block findInst clkbuf_trunk_[lindex $first 0]_0]
+set before [pin_arrival $first_pin]
+set trial [insert_chain $port_net 1 $pad_master [$first_buffer getLocation] pad_trial [list [$first_buffer findITerm A]]]
 estimate_parasitics -placement
-set step [expr {max(5.0, [pin_arrival [join [lrange $first 0 1] /]] - $before)}]
+set step [expr {max(5.0, [pin_arrival $first_pin] - $before)}]
 set trial_inst [$block findInst pad_trial_0]
-$first_iterm disconnect
-$first_iterm connect [[$trial_inst findITerm A] getNet]
+[$first_buffer findITerm A] disconnect
+[$first_buffer findITerm A] connect $port_net
 odb::dbInst_destroy $trial_inst
 odb::dbNet_destroy $trial
+estimate_parasitics -placement
 puts [format "Clock: one %s adds %.1f ps" $pad_master $step]
 
 set slice_latency [expr {$latest + $slice_insertion}]

@@ -47,10 +47,15 @@ set channel $::env(TOP_CHANNEL)
 set slice_bottom [on_grid $::env(TOP_SOUTH_MARGIN) $pin_grid up]
 set north_band [expr {$die_height - $slice_bottom - $slice_height}]
 
+# The outer slices stand TOP_END_MARGIN in from the die's ends, because their
+# outer feedthrough pins, tied off at the top, need a column of rows for the
+# tie cells and their wires. Flush with the die, global routing could not
+# reach those 544 pins.
+set end_margin [on_grid $::env(TOP_END_MARGIN) 1.728 up]
 set slice_x [dict create \
-    u_slice0 0.0 \
-    u_slice1 [on_grid [expr {$slice_width + $channel}] $pin_grid up] \
-    u_slice3 [on_grid [expr {$die_width - $slice_width}] $pin_grid down]]
+    u_slice0 $end_margin \
+    u_slice1 [on_grid [expr {$end_margin + $slice_width + $channel}] $pin_grid up] \
+    u_slice3 [on_grid [expr {$die_width - $end_margin - $slice_width}] $pin_grid down]]
 dict set slice_x u_slice2 [on_grid [expr {[dict get $slice_x u_slice3] - $channel - $slice_width}] $pin_grid down]
 
 # The east pair is mirrored, so every slice faces the top region with its
@@ -63,7 +68,7 @@ dict for {name x} $slice_x {
 set region_left [expr {[dict get $slice_x u_slice1] + $slice_width + $channel}]
 set region_right [expr {[dict get $slice_x u_slice2] - $channel}]
 set region_width [expr {$region_right - $region_left}]
-set west_channel [expr {[dict get $slice_x u_slice1] - $slice_width}]
+set west_channel [expr {[dict get $slice_x u_slice1] - [dict get $slice_x u_slice0] - $slice_width}]
 set east_channel [expr {[dict get $slice_x u_slice3] - [dict get $slice_x u_slice2] - $slice_width}]
 if {$region_width < 110.0 || $west_channel > 10.0 || $east_channel > 10.0} {
     error [format "die %.2f um wide leaves a %.2f um top region and %.2f and %.2f um channels" \
@@ -81,7 +86,9 @@ puts [format "Channels: %.3f um outer, %.3f um north band, %.3f um south margin"
 # mirrored so that its pins face the logic between it and the staging pair.
 set stage_master [$db findMaster fakeram7_64x256]
 set stage_width [microns [$stage_master getWidth]]
-set register_channel 20.0
+# The channel takes both SRAMs' 1,040 signal pins and the staging
+# registers. At 20 um global routing overflowed in and above it.
+set register_channel 30.0
 set stages [instances_of fakeram7_64x256]
 set descriptors [instances_of fakeram_256x64]
 set low_stage [lsearch -inline -all $stages *low*]

@@ -1,0 +1,106 @@
+Slice routing
+=============
+
+First global route
+------------------
+
+Run: ``make slice-grt`` after the first complete clock tree (148.5 um die, stores spread evenly
+with 2.5 um at each end of the row, eight threads). The clock tree step ended with setup at
++3.5 ps against its 5 ps margin and hold met after 4,052 hold buffers (+6.3% area). Global
+routing needed all 30 extra iterations and stopped::
+
+    [INFO GRT-0096] Final congestion report:
+    M5              311284         69903           22.46%             0 /  1 /  1
+    M6              233100        140677           60.35%             1 /  0 /  2
+    Total          1343842        601513           44.76%             1 /  1 /  3
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report put every overflowing cell at the inner (east) edge, x = 138 to 146 um,
+below y = 42 um, beside the east store::
+
+    violation type: Horizontal congestion
+        srcs: net:feed_fill_in_23__through net:spine_fill[21] net:spine_fill[20] ...
+        comment: capacity:7 usage:8 overflow:1
+
+The 1,088 inner-edge pins are spread over the whole edge on M4 and M6. Beside the stores, whose
+obstruction covers M4, the pins on M4 have to climb to M5 and M6 in the 2.5 um between the store's
+keep-out and the edge, together with the feedthrough buffers placed there.
+
+Fix: the store pairs now stand 2 um apart (keep-outs touching) and the width left over goes to
+the ends of the row, 5.6 um at the outer end and 8.4 um at the inner end. The chains are also
+stitched by clock gate within each stripe (see the plan's test section), to cut the scan hold
+buffers that pushed the area up.
+
+Second global route
+-------------------
+
+With the wider inner end and the regrouped chains, the clock tree step needed far less hold
+repair (920 hold endpoints against 4,045 before, +2.2% area against +6.3%), with setup at
++5.0 ps. Global routing still ended with overflow, now 27 cells::
+
+    M4              255470        134145           52.51%             1 /  0 /  8
+    M6              233100        131612           56.46%             1 /  0 /  8
+    Total          1345853        627730           46.64%             3 /  2 / 27
+
+The cells were at the north mouths of the store pin channels (x = 95 um and 135 um, y = 30 to
+45 um), where the channel's registers, the stores' read data and the gated clock nets of the
+staging FIFO all turn north. Fix: soft placement blockages over the top 10 um of each channel and
+over the inner end beside the stores, so that global placement leaves those areas to the cells
+that legalization and repair add.
+
+Third global route
+------------------
+
+Global routing converged with no overflow after ten extra iterations. Timing repair after it then
+stopped at -181.8 ps on the feedthrough::
+
+    feed_fill_in_77__entry/Y (BUFx12f_ASAP7_75t_SL)     23.1   648.1
+    feed_fill_in_77__exit/Y (BUFx12f_ASAP7_75t_SL)     300.8   948.9
+    -181.2   slack (VIOLATED)
+
+The 150 ps that the port budgets leave the feedthrough hold on M5 and M6, but the router had put
+many of the 544 nets on the lower, more resistive layers (300 ps for 148 um), and repair did not
+add repeaters. Fix: global routing now routes the worst 10% of nets first, with resistance in
+view (``-critical_nets_percentage 10 -resistance_aware``).
+
+Fourth global route
+-------------------
+
+No overflow. After repair::
+
+    final |      21 |     506 |        9 |      0 |     0 |    +0.2% |  -13.021 |     -116.7 |     -116.7 |     27 | feed_fill_out[104]
+    final |       0 |       0 |            0 |    +0.1% |   5.673 |   0.000 | u_bist.fail[5]$_SDFFE_PP0P_/D
+    Design area 6720 um^2 54% utilization.
+
+Setup is 13 ps short on 27 feedthrough outputs and hold is met. Detailed routing was started from
+here, since routed setup usually comes out better than at global routing, and what is left goes
+to an ECO on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - overflow
+     - setup WNS after repair (ps)
+     - hold
+     - area, utilization
+   * - first
+     - 3
+     - not reached
+     - not reached
+     - 6,548 um2 before hold repair
+   * - second
+     - 27
+     - not reached
+     - not reached
+     -
+   * - third
+     - 0
+     - -181.8
+     - met
+     -
+   * - fourth
+     - 0
+     - -13.0
+     - met
+     - 6,720 um2, 54%
