@@ -90,8 +90,9 @@ Rows 13 to 17 come from a second reading of the plan.
      - The staging pair stacked with the descriptor needs 88.8 um in an 85 um region, and turning
        the staging macros leaves no register channel.
      - serious
-     - The staging pair faces across a 20 um channel against the south edge, with the descriptor
-       beside it, about 103 um wide.
+     - The staging pair faces across a register channel against the south edge, with the
+       descriptor beside it. The channel is 30 um since the first global route overflowed in a
+       20 um one (runs/top_route.rst).
      - top floorplan run and picture, floorplan check script
    * - 12
      - The parts add to about 715 um, 7.3:1 at 98 um, not 6:1.

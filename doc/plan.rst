@@ -329,23 +329,32 @@ The strip holds, west to east, ``u_slice0``, ``u_slice1``, the top region, ``u_s
 it. ``u_slice2`` and ``u_slice3`` are placed MY, so every slice faces the top region with its inner
 (east in its own frame) edge.
 
-The slice die is 135.0 x 85.32 um (core 133.92 x 84.24 um), sized from the synthesized area at
-52% utilization. That is 7 um narrower than the plan's first estimate. The eight lane stores
-(8.93 x 42 um) stand in a row along the south edge as four facing pairs, west store MY and east
-store R0, around a 14 um pin channel that holds the lane store data registers and hold buffers,
-since every fakeram signal pin is on its left long side on M4. Store ``j`` sits in position ``j``
+The slice die is 148.5 x 85.32 um (core 147.42 x 84.24 um). It was first sized at 135 um from the
+synthesized area at 52% utilization, but it placed at 55% there and the tree and hold buffers add
+three to four points, so it was widened (see the slice placement and routing runs). The eight lane
+stores (8.93 x 42 um) stand in a row along the south edge as four facing pairs, west store MY and
+east store R0, around a 14 um pin channel that holds the lane store data registers and hold
+buffers, since every fakeram signal pin is on its left long side on M4. Neighbouring pairs stand
+2 um apart, and the row leaves 5.6 um at the outer (west) end and 8.4 um at the inner end, where
+the inner-edge pins beside the east store climb to M5 and M6. Store ``j`` sits in position ``j``
 from the west. The write path, staging FIFO, expansion and return buffer fill the area between the
-stores and the north edge, so north-edge data never crosses a macro. Each store has a 1 um keep-out.
+stores and the north edge, so north-edge data never crosses a macro. Each store has a 1 um
+keep-out, and soft blockages keep global placement out of the top 10 um of each pin channel and
+out of the inner end beside the stores.
 
-The strip is 729.43 x 98.82 um, 7.4:1, longer than the 6:1 of the first estimate because the
+The strip is 803.41 x 98.82 um, 8.1:1, longer than the 6:1 of the first estimate because the
 height stays under 100 um and the slices keep their utilization. The slices stand 3.07 um above the
-south edge under a 10.43 um north band, on a 0.192 um grid that puts every slice pin on a top
-routing track. Channels between neighbours are 8.04 um, and rows narrower than 7 um are removed, so
-the channels hold no cells. The top region is 157.35 um wide, wider than planned because the top
-synthesized to about 28,700 cells against the estimate of 15,000, and is 51.5% utilized over the
-strip's height. From west to east it holds the descriptor (pins facing east), the staging SRAM for
-bits 255:0 (MY), a 20.1 um register channel and the staging SRAM for bits 511:256 (R0), all on the
-slices' south line with 1 um keep-outs, and the logic above them.
+south edge under a 10.43 um north band, and the outer slices 3.456 um in from the die's ends, where
+their tied-off outer feedthrough pins need room for tie cells and wires. ``u_slice0`` and
+``u_slice1`` stand on a 0.192 um grid that puts every pin on a top routing track. Mirroring moves a
+north pin to the slice's width less its offset, so ``u_slice2`` and ``u_slice3`` stand 0.036 um off
+the M5 track pitch to keep their north pins on the top's M5 tracks. Channels between neighbours are
+8.17 um, and rows narrower than 7 um are removed, so the channels hold no cells. The top region is
+170.2 um wide, wider than planned because the top synthesized to about 28,700 cells against the
+estimate of 15,000. From west to east it holds the descriptor (pins facing east), the staging SRAM
+for bits 255:0 (MY), a 30 um register channel and the staging SRAM for bits 511:256 (R0), all on
+the slices' south line with 1 um keep-outs, and the logic above them. The register channel takes
+both staging SRAMs' 1,040 signal pins.
 
 Slice pins by edge:
 

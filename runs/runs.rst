@@ -64,3 +64,58 @@ routing is run. Records of each run are beside this table.
      - not run
      - 40.7% of tiles
      - 33,203; 54,613 with the slices
+   * - slice_place, 148.5 um die
+     - wfb_slice
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - 14.5% of tiles (estimate)
+     - 6,287 um2, 50.3%
+   * - slice_clock, first tree
+     - wfb_slice
+     - clock tree, repair stopped (RSZ-0060)
+     - -80.4
+     - -553.5
+     - -40.1 after 4,221 buffers
+     - not run
+     -
+     - +4.7% in hold buffers
+   * - slice_route, first global route
+     - wfb_slice
+     - global route, failed
+     - +3.5 at the tree
+     - 0.0
+     - met at the tree
+     - not run
+     - 3
+     - 6,548 um2 before hold repair
+   * - slice_route, second global route
+     - wfb_slice
+     - global route, failed
+     - +5.0 at the tree
+     - 0.0
+     - met at the tree
+     - not run
+     - 27
+     -
+   * - slice_route, third global route
+     - wfb_slice
+     - global route
+     - -181.8
+     - not read
+     - met
+     - not run
+     - 0
+     -
+   * - slice_route, fourth global route, then routed
+     - wfb_slice
+     - GDS
+     - -13.0 at global route; -34.0 routed
+     - -116.7; -1,214.5 routed
+     - met; -8.3 routed (5 endpoints)
+     - 0 after 7 iterations
+     - 0
+     - 6,720 um2, 54%; 19,613 cells, 15.5% SLVT
+

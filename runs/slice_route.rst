@@ -104,3 +104,26 @@ to an ECO on the routed database.
      - -13.0
      - met
      - 6,720 um2, 54%
+
+Detailed routing and finishing
+------------------------------
+
+``make top-abstract`` ran detailed routing, fill, the final report, the GDS and the slice's
+abstract. The router needed seven iterations (11,595, 2,004, 1,460, 100, 1, 1 and 0 violations,
+about 55 minutes on eight threads, most of it in the first three). The flow's final report, on
+its own extraction::
+
+    tns max -1214.45
+    worst slack max -34.00
+    setup violation count 125
+    hold violation count 5
+    max slew violation count 23
+
+The worst setup paths are still the feedthrough (``feed_spill_in[32]`` to ``feed_spill_out[32]``,
+-34.0 ps) and a staging FIFO read slot into a store's address (-16.4 ps); the worst hold is
+``spine_fill[168]`` into a store's data input (-8.3 ps against the store's 50 ps hold). The
+abstract gives the slice's insertion delay as 292.5 ps at the slow corner, 216.0 ps typical and
+172.4 ps fast. These misses are left to an ECO on the routed database; sign-off's own figures are in
+the slice sign-off record.
+
+The routed slice: runs/img/wfb_slice_routed.png (cell outlines and M2 to M6).

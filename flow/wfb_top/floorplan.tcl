@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. lib top_scan.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set tech [$db getTech]
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
@@ -52,11 +53,27 @@ set north_band [expr {$die_height - $slice_bottom - $slice_height}]
 # tie cells and their wires. Flush with the die, global routing could not
 # reach those 544 pins.
 set end_margin [on_grid $::env(TOP_END_MARGIN) 1.728 up]
+
+# Mirroring moves a north pin from x to the slice's width less x, which is
+# off the top's M5 tracks unless the slice's origin is shifted to match.
+# The slice has the same tracks as the top (offset o, pitch p), so a
+# mirrored slice must stand at 2o - width, modulo p.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_offset [microns [lindex [$m5_grid getGridX] 0]]
+set ::m5_pitch [microns [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+set ::mirror_shift [expr {fmod(2 * $m5_offset - $slice_width, $::m5_pitch)}]
+if {$::mirror_shift < 0} {
+    set ::mirror_shift [expr {$::mirror_shift + $::m5_pitch}]
+}
+proc on_mirror_grid {value} {
+    expr {[on_grid [expr {$value - $::mirror_shift}] $::m5_pitch down] + $::mirror_shift}
+}
+
 set slice_x [dict create \
     u_slice0 $end_margin \
     u_slice1 [on_grid [expr {$end_margin + $slice_width + $channel}] $pin_grid up] \
-    u_slice3 [on_grid [expr {$die_width - $end_margin - $slice_width}] $pin_grid down]]
-dict set slice_x u_slice2 [on_grid [expr {[dict get $slice_x u_slice3] - $channel - $slice_width}] $pin_grid down]
+    u_slice3 [on_mirror_grid [expr {$die_width - $end_margin - $slice_width}]]]
+dict set slice_x u_slice2 [on_mirror_grid [expr {[dict get $slice_x u_slice3] - $channel - $slice_width}]]
 
 # The east pair is mirrored, so every slice faces the top region with its
 # inner edge.
