@@ -87,7 +87,7 @@ model = ["macros/fakeram7_64x256.sv"]
 # POWER
 # The workload run prints the bounds of its saturated and power-virus phases.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
@@ -99,3 +99,11 @@ fails = "bench:run/test=bist,seed=4"
 [[fault]]
 patch = "tests/faults/parity_low_unchecked.patch"
 fails = "bench:run/test=parity,seed=6"
+
+# SCAN
+# The flow swaps flops for scan flops and stitches the chains after synthesis.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis and placement"

@@ -8,56 +8,58 @@ of the bank-slice partition `wfb_slice` (eight lanes and eight 256x34 lane store
 top level `wfb_top` (ring control, descriptor SRAM, launch queue, spill and fill engine with two
 64x256 staging SRAMs, BIST controller and register port).
 
-![Placed wfb_top](runs/img/wfb_top_placed.png)
+![Routed wfb_slice](runs/img/wfb_slice_routed.png)
 
-The placed strip, 729 x 99 um: `u_slice0`, `u_slice1`, the top region with the descriptor and the
-two staging SRAMs along its south edge, and the mirrored `u_slice2`, `u_slice3`, shown as their
-abstracts. The placed partition is in runs/img/wfb_slice_placed.png.
+The routed partition `wfb_slice`, 148.5 x 85.3 um: eight lane stores in four facing pairs along
+the south edge, the write path, staging FIFO, expansion and return buffer above them (cell
+outlines and M2 to M6). The placed strip of the first pass is in runs/img/wfb_top_placed.png.
 
 ## Status
 
-Figures below come from commit `4363820` and the runs named. The trial netlist is placed at
-both levels. No level is routed or signed off yet, so every layout,
-timing and power check of `signoff` is still open, and the timing figures are placed estimates with
-ideal clocks on an abstract of the slice and typical-only SRAM views.
+The RTL is frozen at commit `e12b575`. Later RTL changes need a reason from a report, a review or a
+failing test, named in their commit.
+
+Figures below come from the sign-off run of `wfb_slice` on the database built at commit `a20791e`
+(`signoff run signoff/wfb_slice.toml`, then `--only power,ir` and `--only equiv,rtl` after two
+configuration fixes), and from the runs named. Both levels are **not signed off**. The slice is
+routed to GDS and fails only `slack` and `electrical`, which stand in signoff/pending. The top is
+placed and its clock tree built on the routed slice's abstract; it is not routed yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | ring records per 1,000 cycles, saturated | at least 1,000 | 1,000 | bench `test=workload` |
 | record read latency | at most 8 cycles | 7 | bench `test=latency` |
-| BIST on every macro | passes on the final netlist | passes in RTL simulation; netlists not yet simulated | bench `test=bist` |
-| setup, both modes, SS | met | placed, func: slice -0.1 ps, top +9.8 ps; shift not yet timed | runs/slice_place.rst, runs/top_place.rst |
-| hold, both modes, FF | met | placed, before repair: slice -5.7 ps, top -1.0 ps | same |
-| slice utilization | 52% | 55% at placement | runs/slice_place.rst |
-| channels between partitions | at most 10 um | 8.04 um | runs/top_place.rst |
-| SLVT share of cells | at most 35% | 9.4% slice, 8.5% top, at placement | same |
-| skew in the `clk` domain | at most 100 ps | no clock tree yet | |
-| static IR drop at 1.25 times virus power | 3% per rail (1.9% top, 0.5% slice) | not yet run | |
-| strip | about 6:1, under 100 um tall | 729.43 x 98.82 um, 7.4:1 | runs/top_place.rst |
+| BIST on every macro | passes on the final netlist | passes on the slice's final netlist (gatesim); top not routed | slice sign-off |
+| setup, both modes, SS | met | slice: -34.0 ps (feedthrough, 116 outputs), -16.4 ps (9 store inputs); top not routed | slice sign-off, runs/slice_route.rst |
+| hold, both modes, FF | met | slice: -4.5 ps on one store input | slice sign-off |
+| slice utilization | 52% | 54% at global routing | runs/slice_route.rst |
+| channels between partitions | at most 10 um | 8.17 um | top floorplan log |
+| SLVT share of cells | at most 35% | slice 15.5% routed | runs/slice_route.rst |
+| skew in the `clk` domain | at most 100 ps | slice: flops 280 to 358 ps, stores 320 to 350 ps (trial); top tree balanced to the slices within 15 ps of mean latency; not measured across the hierarchy | runs/slice_clock.rst |
+| static IR drop at 1.25 times virus power | 3% per rail (1.9% top, 0.5% slice) | slice 0.41% VDD, 0.43% VSS at virus power; top not routed | slice sign-off |
+| strip | about 6:1, under 100 um tall | 803.41 x 98.82 um, 8.1:1 | doc/plan.rst |
 
-The function checks of `signoff` (lock, design, bench, mutants) pass at both levels: 27 of 30
-mutants caught over all modules and 19 of 20 in control logic at the top, 28 and 19 at the slice.
-Both planted faults are caught. The surviving mutants and why the bench cannot show them are listed
-in the plan's "Verification" section.
+The slice's sign-off run passes lock, design, bench, coverage (100% of lines and branches),
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc,
+lvs, corners, parasitics, clocks, sdc, constrained, exceptions, power (20.4 mW), ir and faults. At
+the top the function checks pass: coverage 99.5% of lines and 99.2% of branches, 28 of 30 mutants
+caught over all modules and 20 of 20 in control logic. Both planted faults are caught.
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the design review table
-(doc/design_review.rst), the Murphi models of the spill, fill and launch protocol, the full-size
-RTL of both levels, the testbench and its reference model, the planted faults, SDC by level and
-mode, synthesis, floorplans, power grids with the bumps, scan flops and chains, and placement of
-both levels, with CI through the partition's placement.
+Closed: the specification, the design review table, the Murphi models, the full-size RTL of both
+levels (frozen), the testbench and reference model, SDC by level and mode, the slice flow from
+synthesis to GDS and its abstract with one timing view a corner, the clock tree plans of both
+levels, the scan shift and four-state reset simulations (tests/netlist, seen failing on bad
+inputs), and `make signoff`.
 
 Open:
 
-* clock trees, routing, GDS, the partition's timing views from a routed database, and every
-  layout, timing, power and drop check of `signoff`;
-* coverage, gate-level simulation, the scan shift simulation, the four-state reset simulation and
-  flat timing across the hierarchy;
-* the slice's utilization (55% at placement against 52%, since the die was sized before the
-  staging depth went to 8);
-* routability: the global placer estimates 18.7% of the slice's tiles and 40.7% of the top's over
-  capacity, and global routing has not been run;
-* the slice comes out at about 15,700 placed cells and the top at about 33,200, against the plan's
-  estimates of 22,000 and 15,000 (runs/slice_synthesis.rst).
+* the slice's remaining setup, hold and slew misses (signoff/pending), for an ECO on the routed
+  database (flow/wfb_slice/eco.tcl, not yet part of the flow);
+* routing, GDS and sign-off of the top, and then flat timing and skew across the hierarchy, the
+  top's scan shift and reset simulations on its final netlist, and the virus drop map of the strip;
+* the slice's utilization, 54% against 52%;
+* the slice comes out at 19,600 routed cells and the top at about 33,000 placed cells, against the
+  plan's estimates of 22,000 and 15,000 (runs/slice_synthesis.rst).
 
 ## Use
 
@@ -65,11 +67,18 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through
 global placement with the floorplan check, the top's synthesis, and `signoff run --early` at both
 levels (the placed slice, the synthesized top), and ends with a count of passed and failed steps. It
-takes about half an hour on 15 cores. `make top-place top-check` places the top, and `make model`
-runs the Murphi models (needs the Debian package rumur; outside CI). `build/` holds every result and can be removed at any time.
+takes about 40 minutes on 15 cores.
+
+    make signoff
+
+builds both levels to GDS (`make slice-gds`, `make top-abstract`, `make top-gds`), runs `signoff`
+on each, then the project's own checks (layout figures, skew and flat timing across the hierarchy,
+scan shift through every chain, the four-state reset run), and ends with a count; only `SIGNOFF
+PASS` counts as a pass. It takes several hours. `make model` runs the Murphi models (needs the
+Debian package rumur; outside CI). `build/` holds every result and can be removed at any time.
 
 ## Tools
 
@@ -87,9 +96,9 @@ Only a `SIGNOFF PASS` from it counts as signed off.
 | tb/, model/ | testbench, reference model, Murphi models |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl flow library, per-level setup, floorplan, power grid, clock and placement scripts |
-| scripts/ | kit view copies, floorplan check, CI steps |
+| scripts/ | kit view copies, floorplan and layout checks, flat timing and skew, CI and sign-off steps |
 | signoff/ | sign-off configuration and the locked limits |
 | designs/ | design descriptions read by `signoff` |
 | doc/ | plan, interface, design review |
 | runs/ | run table, run records and pictures |
-| tests/ | planted faults |
+| tests/ | planted faults, scan shift and four-state reset simulations of the netlists |
