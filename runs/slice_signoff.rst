@@ -32,6 +32,13 @@ blocks break too), lvs, corners, parasitics, clocks, sdc, constrained, exception
 timing views are typical only.
 
 The timing and slew misses stand in signoff/pending. An ECO on the routed database
-(flow/wfb_slice/eco.tcl) was tried once: repair on the flow's own extraction took setup from
--34.0 to -18.7 ps and left hold at -9.5 ps within its margin before the reroute, so the feedthrough
-budget itself needs revisiting; it is not yet a stage of the flow.
+(flow/wfb_slice/eco.tcl) was tried once. Repair on the flow's own extraction took setup from
+-34.0 to -18.7 ps and left hold at -9.5 ps within its margin; 1,414 cells were added, moved or
+resized and the wires of 2,685 nets removed. Detailed routing of the patch then stopped::
+
+    Error: checkConnectivity break, net spine_spill[153]
+    Segmentation fault
+
+The removed wires belonged to nets that the incremental global route did not take as changed, so
+they had no guides. The script is therefore not a stage of the flow yet, and the feedthrough's
+150 ps budget needs revisiting in any case, since repair alone did not close it.

@@ -54,7 +54,7 @@ inputs), and `make signoff`.
 Open:
 
 * the slice's remaining setup, hold and slew misses (signoff/pending), for an ECO on the routed
-  database (flow/wfb_slice/eco.tcl, not yet part of the flow);
+  database (flow/wfb_slice/eco.tcl, whose first try stopped in detailed routing, runs/slice_signoff.rst);
 * routing, GDS and sign-off of the top, and then flat timing and skew across the hierarchy, the
   top's scan shift and reset simulations on its final netlist, and the virus drop map of the strip;
 * the slice's utilization, 54% against 52%;
