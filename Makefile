@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/top.mk
 include model/model.mk
 include tests/netlist/netlist.mk
+include scripts/own_checks.mk
 
 SIGNOFF := signoff run
 

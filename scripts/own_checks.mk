@@ -1,0 +1,119 @@
+# Included by the top-level Makefile after flow/flow.mk, from the project's root.
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR := build/checks
+FLAT_DESIGN ?= wfb_top
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+.PHONY: own-checks flat-timing clock-skew layout-check own-checks-selftest
+own-checks: flat-timing clock-skew layout-check
+
+# CLOCK GATE LIBERTY
+# OpenSTA passes no rising edge through an ICG whose falling arc has a 'when'
+# that case analysis makes true (SE held by test_mode in shift), so these
+# copies drop that condition. A copy equal to the kit's file is an error.
+ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBS := $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(FLAT_CORNERS),\
+  $(CHECKS_DIR)/lib/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(CHECKS_DIR)/lib/%.lib: $(ASAP7_NLDM)/%.lib
+	@mkdir -p $(@D)
+	sed -z 's/\(combinational_fall;[[:space:]]*\)when : "(ENA) + (!ENA \* SE)";/\1/g' $< > $@.tmp
+	! cmp -s $< $@.tmp
+	mv $@.tmp $@
+
+# FLAT SESSIONS
+# One sta session for each mode and corner, the four at once, each with its
+# own log. The report gathers their result and failure lines, and the target
+# fails when any session failed or could not run.
+# $(1) script, $(2) report name
+define flat_sessions
+	@mkdir -p $(CHECKS_DIR)/$(2)
+	@pids=""; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECKS_DIR)/$(2)/$(FLAT_DESIGN).$$mode.$$corner.log; \
+	    ( start=$$SECONDS; \
+	      FLAT_DESIGN=$(FLAT_DESIGN) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	        sta -no_splash -exit $(1) > $$log 2>&1; \
+	      status=$$?; \
+	      echo "ELAPSED $$((SECONDS - start)) s, exit status $$status" >> $$log; \
+	      exit $$status ) & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$(2)/$(FLAT_DESIGN).$(mode).$(corner).log)); do \
+	  echo "== $$log"; \
+	  grep -E '^(INPUT|RESULT|LEVEL|GROUP|SINK|FAIL|ELAPSED)|(PASSED|FAILED)$$' $$log || echo "FAIL: no result in $$log"; \
+	done > $(CHECKS_DIR)/$(2).rpt; \
+	cat $(CHECKS_DIR)/$(2).rpt; \
+	exit $$failed
+endef
+
+flat-timing: kit-libs $(CHECK_LIBS)
+	$(call flat_sessions,scripts/flat_timing.tcl,flat_timing)
+
+clock-skew: kit-libs $(CHECK_LIBS)
+	$(call flat_sessions,scripts/clock_skew.tcl,clock_skew)
+
+# FINAL LAYOUT
+layout-check:
+	@mkdir -p $(CHECKS_DIR)
+	openroad -no_splash -exit scripts/check_layout.tcl 2>&1 | tee $(CHECKS_DIR)/layout.rpt; \
+	  exit $${PIPESTATUS[0]}
+
+# SELF-TEST
+# Each check is run on a bad input and must fail with the expected message.
+# The timing and skew cases each take one full session.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+SELFTEST_SLICE_DB ?= build/flow/wfb_slice/6_final.odb
+SELFTEST_TOP_DB ?= build/flow/wfb_top/6_final.odb
+SELFTEST_SESSION := FLAT_DESIGN=$(FLAT_DESIGN) FLAT_MODE=func FLAT_CORNER=SS
+
+# $(1) case, $(2) message that the failure must print, $(3) command
+define expect_failure
+	@mkdir -p $(SELFTEST_DIR)
+	@log=$(SELFTEST_DIR)/$(1).log; \
+	if $(3) > $$log 2>&1; then \
+	  echo "selftest $(1): passed a bad input, see $$log"; exit 1; \
+	elif ! grep -q -- '$(2)' $$log; then \
+	  echo "selftest $(1): failed without '$(2)', see $$log"; exit 1; \
+	fi; \
+	echo "selftest $(1): $$(grep -m1 -- '$(2)' $$log)"
+endef
+
+.PHONY: selftest-layout-moved selftest-layout-slvt selftest-timing-spef selftest-timing-slack selftest-skew-limit
+own-checks-selftest: selftest-layout-moved selftest-layout-slvt selftest-timing-spef selftest-timing-slack selftest-skew-limit
+
+# u_slice1 moved 3 um east widens its channel to u_slice0 past 10 um.
+selftest-layout-moved:
+	@mkdir -p $(SELFTEST_DIR)
+	echo 'read_db $(SELFTEST_TOP_DB); set block [ord::get_db_block]; set inst [$$block findInst u_slice1]; \
+	  lassign [$$inst getLocation] x y; $$inst setPlacementStatus PLACED; \
+	  $$inst setLocation [expr {$$x + 3 * [$$block getDbUnitsPerMicron]}] $$y; \
+	  write_db $(SELFTEST_DIR)/top_moved.odb' \
+	  | openroad -no_splash -exit > $(SELFTEST_DIR)/top_moved.log 2>&1
+	$(call expect_failure,layout-moved,FAIL: channel between u_slice0 and u_slice1,\
+	  LAYOUT_SLICE_DB=$(SELFTEST_SLICE_DB) LAYOUT_TOP_DB=$(SELFTEST_DIR)/top_moved.odb \
+	  openroad -no_splash -exit scripts/check_layout.tcl)
+
+selftest-layout-slvt:
+	$(call expect_failure,layout-slvt,FAIL: wfb_slice SLVT share,\
+	  LAYOUT_LEVELS=wfb_slice LAYOUT_SLICE_DB=$(SELFTEST_SLICE_DB) LAYOUT_SLVT_MAX_PCT=1 \
+	  openroad -no_splash -exit scripts/check_layout.tcl)
+
+selftest-timing-spef: kit-libs $(CHECK_LIBS)
+	$(call expect_failure,timing-spef,FAIL: wfb_slice: $(SELFTEST_DIR)/absent.spef is missing,\
+	  $(SELFTEST_SESSION) FLAT_SLICE_SPEF=$(SELFTEST_DIR)/absent.spef \
+	  sta -no_splash -exit scripts/flat_timing.tcl)
+
+selftest-timing-slack: kit-libs $(CHECK_LIBS)
+	$(call expect_failure,timing-slack,FAIL: setup WNS,\
+	  $(SELFTEST_SESSION) FLAT_MIN_SLACK_PS=1000 sta -no_splash -exit scripts/flat_timing.tcl)
+
+selftest-skew-limit: kit-libs $(CHECK_LIBS)
+	$(call expect_failure,skew-limit,FAIL: clk skew,\
+	  $(SELFTEST_SESSION) SKEW_LIMIT_PS=1 sta -no_splash -exit scripts/clock_skew.tcl)
