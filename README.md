@@ -35,7 +35,7 @@ placed and its clock tree built on the routed slice's abstract; it is not routed
 | slice utilization | 52% | 54% at global routing | runs/slice_route.rst |
 | channels between partitions | at most 10 um | 8.17 um | top floorplan log |
 | SLVT share of cells | at most 35% | slice 15.5% routed | runs/slice_route.rst |
-| skew in the `clk` domain | at most 100 ps | slice: flops 280 to 358 ps, stores 320 to 350 ps (trial); top tree balanced to the slices within 15 ps of mean latency; not measured across the hierarchy | runs/slice_clock.rst |
+| skew in the `clk` domain | at most 100 ps | slice alone: 94.1 ps at SS over 5,553 sinks, stores included (`make clock-skew`, flow extraction); top tree balanced to the slices' mean latency within 8 ps at placement; not yet measured across the hierarchy | runs/slice_clock.rst, runs/top_route.rst |
 | static IR drop at 1.25 times virus power | 3% per rail (1.9% top, 0.5% slice) | slice 0.41% VDD, 0.43% VSS at virus power; top not routed | slice sign-off |
 | strip | about 6:1, under 100 um tall | 803.41 x 98.82 um, 8.1:1 | doc/plan.rst |
 
