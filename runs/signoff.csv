@@ -13,6 +13,7 @@ wfb_slice,excepted_endpoints,0
 wfb_slice,exceptions,2
 wfb_slice,hold_slack_ns,-0.004472
 wfb_slice,period_ns,1
+wfb_slice,power_mw,20.3663
 wfb_slice,setup_slack_ns,-0.034004
 wfb_slice,synth_cells,14786
 wfb_slice,timed_endpoints,25156

@@ -6,7 +6,7 @@ Run: ``signoff run signoff/wfb_slice.toml --record`` on the routed slice built a
 
     SIGNOFF FAIL wfb_slice (not signed off): 22 passed; failed: equiv, rtl, power, ir, slack, electrical
 
-Failures by class:
+Failures by class, and the rerun:
 
 * Configuration. ``equiv`` and ``rtl`` compared the scan flops and chains that the flow adds
   after synthesis (``5545 of 5545 registers' next states differ``), and ``power`` could not start
@@ -42,3 +42,13 @@ resized and the wires of 2,685 nets removed. Detailed routing of the patch then 
 The removed wires belonged to nets that the incremental global route did not take as changed, so
 they had no guides. The script is therefore not a stage of the flow yet, and the feedthrough's
 150 ps budget needs revisiting in any case, since repair alone did not close it.
+
+Second run
+----------
+
+``signoff run signoff/wfb_slice.toml --record`` on the same database with the corrected
+configuration (commit ``d786fe4``), about 15 minutes::
+
+    SIGNOFF OPEN wfb_slice (not signed off): 26 passed; open: slack, electrical
+
+Both open checks are the pending rows above. runs/signoff.csv holds this run's figures.

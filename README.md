@@ -20,10 +20,11 @@ The RTL is frozen at commit `e12b575`. Later RTL changes need a reason from a re
 failing test, named in their commit.
 
 Figures below come from the sign-off run of `wfb_slice` on the database built at commit `a20791e`
-(`signoff run signoff/wfb_slice.toml`, then `--only power,ir` and `--only equiv,rtl` after two
-configuration fixes), and from the runs named. Both levels are **not signed off**. The slice is
-routed to GDS and fails only `slack` and `electrical`, which stand in signoff/pending. The top is
-placed and its clock tree built on the routed slice's abstract; it is not routed yet.
+with the configuration of commit `d786fe4` (`signoff run signoff/wfb_slice.toml`, verdict `SIGNOFF
+OPEN`: 26 checks pass, `slack` and `electrical` open), and from the runs named. Both levels are
+**not signed off**. The slice's open items stand in signoff/pending. The top is placed, its clock
+tree built and globally routed on the routed slice's abstract; its detailed routing did not finish
+in this pass.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -41,7 +42,8 @@ placed and its clock tree built on the routed slice's abstract; it is not routed
 
 The slice's sign-off run passes lock, design, bench, coverage (100% of lines and branches),
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc,
-lvs, corners, parasitics, clocks, sdc, constrained, exceptions, power (20.4 mW), ir and faults. At
+lvs, corners, parasitics, clocks, sdc, constrained, exceptions, power (20.4 mW), ir and faults
+(runs/slice_signoff.rst). At
 the top the function checks pass: coverage 99.5% of lines and 99.2% of branches, 28 of 30 mutants
 caught over all modules and 20 of 20 in control logic. Both planted faults are caught.
 
