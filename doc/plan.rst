@@ -529,6 +529,39 @@ from the interface note and not from the RTL. The same bench tests the slices wh
      - random traffic and back-pressure, bad reads, out-of-order frees, the wraparound case, reads
        every cycle while producers write, and allocation after a wrap through every slot
 
+Beside the sign-off command, ``make signoff`` runs our own checks on the final databases and
+netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - ``scan-sim-slice``, ``scan-sim-top``
+     - every chain traced from ``scan_out`` back to its own ``scan_in`` in the netlist, every scan
+       flop on exactly one chain and off it only the synchronizer stages, and a Verilator shift of
+       all chains at 10 ns with random functional inputs, each output bit equal to the input of
+       exactly the chain's length earlier with the chain's polarity
+   * - ``xprop-sim``
+     - Icarus, four-state, from an all-X start: after both resets at their minimum lengths, and
+       after ``rst_n`` alone, every ready, valid and acknowledge output is known in every cycle,
+       and each payload is known while its valid is high, through spill, refill and reads
+   * - ``flat-timing``
+     - the top's netlist with each slice resolved to the slice's netlist and parasitics, setup and
+       hold in both modes at SS and FF, one corner a session
+   * - ``clock-skew``
+     - the ``clk`` arrival at every register and SRAM clock pin across the hierarchy, at most
+       100 ps, at each corner and mode
+   * - ``layout-check``
+     - slice utilization (52% +- 3), channels between slices (at most 10 um) and the SLVT share
+       (at most 35%) from the final databases
+
+Each has a self-test target that feeds it a broken input and must see it fail. The reset run uses
+the netlists, because Icarus does not finish elaborating the RTL (a function called from an
+``always_comb`` in more than one instance keeps re-triggering itself). Our SDC does not limit slew
+on clock paths beyond Liberty, which sign-off's ``electrical`` check covers, so there is no
+separate clock slew script.
+
 Two planted faults check the bench itself: a stuck bit in the staging SRAM model, which the BIST
 run reports, and an unchecked parity half, which the injection run catches.
 
