@@ -50,8 +50,9 @@ caught over all modules and 20 of 20 in control logic. Both planted faults are c
 Closed: the specification, the design review table, the Murphi models, the full-size RTL of both
 levels (frozen), the testbench and reference model, SDC by level and mode, the slice flow from
 synthesis to GDS and its abstract with one timing view a corner, the clock tree plans of both
-levels, the scan shift and four-state reset simulations (tests/netlist, seen failing on bad
-inputs), and `make signoff`.
+levels, the scan shift and four-state reset simulations (tests/netlist), flat timing, skew and
+final-layout checks (scripts/own_checks.mk), each with a self-test on a broken input, and
+`make signoff`.
 
 Open:
 
