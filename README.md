@@ -12,7 +12,7 @@ top level `wfb_top` (ring control, descriptor SRAM, launch queue, spill and fill
 
 The routed partition `wfb_slice`, 148.5 x 85.3 um: eight lane stores in four facing pairs along
 the south edge, the write path, staging FIFO, expansion and return buffer above them (cell
-outlines and M2 to M6). The placed strip of the first pass is in runs/img/wfb_top_placed.png.
+outlines and M2 to M6). The placed strip (803 x 99 um, the slices as abstracts) is in runs/img/wfb_top_placed.png.
 
 ## Status
 
