@@ -61,4 +61,10 @@ Global routing converged in 20 extra iterations (554, 374, 165 and 4 overflowing
 15 and 20), with setup at +1.0 ps and hold at +2.1 ps after repair, 59,868 um2 with the slices.
 The last cells to clear were one ``scan_en`` net, whose repair buffer the placer had put in the
 north band above ``u_slice0`` while the pin it drives is on the slice's south edge, and the
-staging pair. Detailed routing was running when this was written.
+staging pair.
+
+Detailed routing is much slower than the slice's: the first iteration alone took 38 minutes on
+eight threads, with 21,235 violations after it and 4,394 after the second (the slice had 11,595
+and 2,004). It did not finish in this pass, so the top has no GDS and no sign-off run yet. The
+``scan_en`` buffer placement above is worth fixing before the next run, since it sends one net
+round a slice.
