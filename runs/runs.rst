@@ -119,3 +119,21 @@ routing is run. Records of each run are beside this table.
      - 0
      - 6,720 um2, 54%; 19,613 cells, 15.5% SLVT
 
+   * - top_route, first strip (scratch global route)
+     - wfb_top
+     - global route, three iterations
+     - not read
+     - not read
+     - not read
+     - not run
+     - 46,267
+     - 54,613 um2 with the slices
+   * - top_route, second strip on the routed slice
+     - wfb_top
+     - detailed route, unfinished
+     - +5.2 at the tree; +1.0 at global route
+     - 0.0
+     - +2.1 at global route
+     - 4,394 router violations after two iterations
+     - 0
+     - 59,868 um2 with the slices, 76%
