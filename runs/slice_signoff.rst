@@ -52,3 +52,9 @@ configuration (commit ``d786fe4``), about 15 minutes::
     SIGNOFF OPEN wfb_slice (not signed off): 26 passed; open: slack, electrical
 
 Both open checks are the pending rows above. runs/signoff.csv holds this run's figures.
+
+A second try kept the wires of the changed nets and left the reroute to the incremental global
+route and the detailed router. The router then saw the old wires against the new cells and stood
+at 714,087 violations 60% into its first iteration, and was stopped. The ECO needs the guides of
+every net whose wires it removes, which the next pass will take from a fresh global route of
+those nets.
