@@ -134,6 +134,6 @@ routing is run. Records of each run are beside this table.
      - +5.2 at the tree; +1.0 at global route
      - 0.0
      - +2.1 at global route
-     - 227 router violations after five iterations
+     - 36 router violations after six iterations
      - 0
      - 59,868 um2 with the slices, 76%

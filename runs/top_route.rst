@@ -65,7 +65,7 @@ staging pair.
 
 Detailed routing is much slower than the slice's: the first iteration alone took 38 minutes on
 eight threads, with 21,235 violations after it and 4,394 after the second (the slice had 11,595
-and 2,004). The next iterations ran faster and left 3,758 and then 227 violations. Routing had not
+and 2,004). The next iterations ran faster and left 3,758, 227 and then 36 violations. Routing had not
 finished when this pass ended, so the top has no GDS and no sign-off run yet. The
 ``scan_en`` buffer placement above is worth fixing before the next run, since it sends one net
 round a slice.
