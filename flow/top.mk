@@ -112,6 +112,8 @@ top-place: top-floorplan
 	  $(TOP_ORFS) do-place,PLACEMENT)
 
 TOP_CTS_INPUTS := flow/lib/clock_tree.tcl flow/wfb_top/clock.tcl flow/wfb_top/clock_repair.tcl flow/wfb_top/clock_balance.tcl \
+  flow/wfb_top/delay_cells.tcl $(SLICE_ABSTRACT)/wfb_slice_slow.insertion
+TOP_GRT_INPUTS := flow/wfb_top/route.tcl flow/wfb_top/delay_cells.tcl flow/lib/clock_tree.tcl flow/wfb_top/clock_balance.tcl \
   $(SLICE_ABSTRACT)/wfb_slice_slow.insertion
 
 top-cts: top-place
@@ -119,7 +121,7 @@ top-cts: top-place
 	  $(TOP_ORFS) do-cts,CLOCK TREE)
 
 top-grt: top-cts
-	$(call run_top_stage,$(TOP_DIR),5_1_grt,$(TOP_DIR)/4_cts.key,flow/wfb_top/route.tcl,$(TOP_DIR)/5_1_grt.odb,\
+	$(call run_top_stage,$(TOP_DIR),5_1_grt,$(TOP_DIR)/4_cts.key,$(TOP_GRT_INPUTS),$(TOP_DIR)/5_1_grt.odb,\
 	  $(TOP_ORFS) do-5_1_grt,ROUTING)
 
 top-route: top-grt

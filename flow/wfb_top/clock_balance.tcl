@@ -394,3 +394,222 @@ proc attach_macros_ahead {root detached master_name lead} {
     }
     return $attached
 }
+
+# REBALANCING ON GLOBAL-ROUTE PARASITICS
+# The balance above is made on placement estimates. On the routed fourth
+# strip those read the top's register clock arrivals with a correlation of
+# only 0.28 against the routed extraction: a BUFx8 of the tree that drives a
+# 100 um net read 65 ps on the estimate and 161 ps routed, so the fill
+# registers behind it reached 781 ps while the estimate had put them at
+# 587 ps. Once the global route is in, the leaves are balanced again on its
+# parasitics: pads are added where leaves are early and taken out of the
+# chains where leaves are late.
+
+# The balance pads in front of a buffer or gate, nearest it first: buffers
+# named by the pattern whose output drives nothing else.
+proc pads_above {inst pattern} {
+    set pads {}
+    set input [clock_in_iterm $inst]
+    while {$input ne "NULL"} {
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set pad [$driver getInst]
+        if {![string match $pattern [$pad getName]] || [llength [$net getITerms]] != 2} {
+            break
+        }
+        lappend pads $pad
+        set input [$pad findITerm A]
+    }
+    return $pads
+}
+
+# Takes one pad out: its loads move to its input net.
+proc remove_pad {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $pad
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+# The smallest and largest deficit of the leaves below each net, in
+# ::wfb_dmin and ::wfb_dmax by net name; "" for a net without registers.
+proc leaf_deficit_range {net target} {
+    set low ""
+    set high ""
+    set arrivals [sink_arrivals $net]
+    if {[llength $arrivals] > 0} {
+        set low [expr {$target - [mean_of $arrivals]}]
+        set high $low
+    }
+    foreach child [clock_children $net] {
+        lassign [leaf_deficit_range $child $target] child_low child_high
+        if {$child_low eq ""} {
+            continue
+        }
+        if {$low eq "" || $child_low < $low} {
+            set low $child_low
+        }
+        if {$high eq "" || $child_high > $high} {
+            set high $child_high
+        }
+    }
+    set ::wfb_dmin([$net getName]) $low
+    set ::wfb_dmax([$net getName]) $high
+    return [list $low $high]
+}
+
+# Pads added (positive) or taken out (negative) in front of each net's
+# driver, top down. A net whose leaves are all early takes the whole steps of
+# the smallest deficit; one whose leaves are all late loses the whole steps
+# of the smallest lateness, as far as its chain has pads; a net with
+# registers and no nets below rounds to the nearest step.
+proc trim_below {net taken step master root} {
+    set name [$net getName]
+    if {$::wfb_dmin($name) eq ""} {
+        return [list 0 0]
+    }
+    set low [expr {$::wfb_dmin($name) - $taken}]
+    set high [expr {$::wfb_dmax($name) - $taken}]
+    set children [clock_children $net]
+    set count 0
+    if {$net ne $root} {
+        if {[llength $children] == 0} {
+            set count [expr {int(round($low / $step))}]
+        } elseif {$low > 0} {
+            set count [expr {int(floor($low / $step))}]
+        } elseif {$high < 0} {
+            set count [expr {-int(floor(-$high / $step))}]
+        }
+    }
+    set added 0
+    set removed 0
+    if {$count != 0} {
+        set driver [[$net getFirstOutput] getInst]
+        if {$count > 0} {
+            set input [clock_in_iterm $driver]
+            insert_chain [$input getNet] $count $master [$driver getLocation] \
+                "clkbuf_rebalance_$::wfb_balance_chains" [list $input]
+            incr ::wfb_balance_chains
+            set added $count
+        } else {
+            set pads [pads_above $driver clkbuf_*balance_*]
+            set count [expr {-min(-$count, [llength $pads])}]
+            foreach pad [lrange $pads 0 [expr {-$count - 1}]] {
+                remove_pad $pad
+            }
+            set removed [expr {-$count}]
+        }
+        set taken [expr {$taken + $count * $step}]
+    }
+    foreach child $children {
+        lassign [trim_below $child $taken $step $master $root] child_added child_removed
+        incr added $child_added
+        incr removed $child_removed
+    }
+    return [list $added $removed]
+}
+
+# The register-weighted median of the leaf nets' mean arrivals below a root.
+proc median_leaf_mean {root} {
+    set weighted {}
+    foreach net [clock_nets_below $root] {
+        set arrivals [sink_arrivals $net]
+        if {[llength $arrivals] > 0} {
+            set mean [mean_of $arrivals]
+            foreach arrival $arrivals {
+                lappend weighted $mean
+            }
+        }
+    }
+    set weighted [lsort -real $weighted]
+    lindex $weighted [expr {[llength $weighted] / 2}]
+}
+
+proc rebalance_leaves {root target step master} {
+    if {![info exists ::wfb_balance_chains]} {
+        set ::wfb_balance_chains 0
+    }
+    array unset ::wfb_dmin
+    array unset ::wfb_dmax
+    leaf_deficit_range $root $target
+    trim_below $root 0.0 $step $master $root
+}
+
+# The slices' trunks are padded, or lose pads, until each slice's mean
+# register arrival (its clock pin's arrival plus the insertion delay written
+# with its abstract) meets the target. Returns the pads added less those
+# taken out.
+proc align_slice_trunks {target insertion step master} {
+    set block [ord::get_db_block]
+    set change 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "wfb_slice"} {
+            continue
+        }
+        set name [$inst getName]
+        set first [$block findInst clkbuf_trunk_${name}_0]
+        if {$first eq "NULL"} {
+            error "slice $name has no clock trunk"
+        }
+        set mean [expr {[iterm_arrival [$inst findITerm clk]] + $insertion}]
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {$count > 0} {
+            set input [$first findITerm A]
+            insert_chain [$input getNet] $count $master [$first getLocation] \
+                "clkbuf_pad_grt_$name" [list $input]
+        } elseif {$count < 0} {
+            set pads [pads_above $first clkbuf_pad_*]
+            set count [expr {-min(-$count, [llength $pads])}]
+            foreach pad [lrange $pads 0 [expr {-$count - 1}]] {
+                remove_pad $pad
+            }
+        }
+        puts [format "Clock: %s registers at %.1f ps against %.1f ps, trunk pads %+d" $name $mean $target $count]
+        incr change $count
+    }
+    return $change
+}
+
+# One pad's delay on the parasitics in use: the mean from input to input
+# along the chains' inner pads, so that no trial buffer has to be routed.
+proc chain_pad_step {} {
+    set block [ord::get_db_block]
+    set steps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_balance_*_0 [$inst getName]]} {
+            continue
+        }
+        set next [$block findInst [regsub {_0$} [$inst getName] _1]]
+        if {$next eq "NULL"} {
+            continue
+        }
+        set here [iterm_arrival [$inst findITerm A]]
+        set there [iterm_arrival [$next findITerm A]]
+        if {$here ne "" && $there ne ""} {
+            lappend steps [expr {$there - $here}]
+        }
+        if {[llength $steps] >= 200} {
+            break
+        }
+    }
+    if {[llength $steps] == 0} {
+        error "no chain of two balance pads to measure a step on"
+    }
+    return [expr {max(5.0, [mean_of $steps])}]
+}

@@ -148,6 +148,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 # Slew and capacitance repair with the configured margin, here where the
 # parasitics are the placement's estimate (see route.tcl).
+# Setup first, then hold with the delay cells and slew repair after them
+# (delay_cells.tcl).
 repair_design_helper
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup
+repair_hold_with_delay_cells repair_timing_helper repair_design_helper -max_buffer_percent 40
 detailed_placement

@@ -21,10 +21,68 @@ unset -nocomplain ::env(SLEW_MARGIN)
 # 85 ps after the mean (664 against 579 ps), so repair saw every input 85 ps
 # late and every output 85 ps early. Repair here reads the constraints again
 # once the global-route parasitics are in, so that the pin is picked afresh.
+#
+# Setup is repaired first, then hold with the delay cells, with slew repair
+# after them (delay_cells.tcl).
+source [file join [file dirname [info script]] delay_cells.tcl]
 rename repair_timing_helper wfb_flow_repair_timing_helper
+rename repair_design_helper wfb_flow_repair_design_helper
 proc repair_timing_helper {args} {
     set ::clock_tree_built 1
     read_sdc $::env(WFB_TOP_SDC)
     puts [format "Constraints read again: clk registers' mean arrival %.1f ps" [mean_clock_arrival clk slow]]
-    wfb_flow_repair_timing_helper {*}$args
+    wfb_flow_repair_timing_helper -setup {*}$args
+    repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper {*}$args
+}
+
+# CLOCK BALANCE ON GLOBAL-ROUTE PARASITICS
+# The flow's first repair after global routing starts with the clock: the
+# top's leaves are balanced again to their register-weighted median on the
+# global route's parasitics, in two rounds, and the slices' trunks then to
+# the top's registers' mean (clock_balance.tcl). Each round's changes are
+# routed incrementally before the next is measured.
+source [file join [file dirname [info script]] .. lib clock_tree.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc repair_design_helper {} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm clk] getNet]
+    set pad_master BUFx4_ASAP7_75t_L
+    set ::clock_tree_built 1
+    read_sdc $::env(WFB_TOP_SDC)
+    estimate_parasitics -global_routing
+    lassign [clock_spread $root] count lowest mean highest
+    puts [format "Clock: on global-route parasitics, %d registers %.1f to %.1f ps, mean %.1f ps" \
+        $count $lowest $highest $mean]
+    report_clock_leaves $root 5
+    set step [chain_pad_step]
+    set target [median_leaf_mean $root]
+    for {set round 1} {$round <= 2} {incr round} {
+        global_route -start_incremental
+        lassign [rebalance_leaves $root $target $step $pad_master] added removed
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        lassign [clock_spread $root] count lowest mean highest
+        puts [format "Clock: rebalancing round %d to %.1f ps in steps of %.1f ps added %d and removed %d pads; %d registers %.1f to %.1f ps, mean %.1f ps" \
+            $round $target $step $added $removed $count $lowest $highest $mean]
+    }
+    report_clock_leaves $root 5
+
+    set handle [open $::env(SLICE_ABSTRACT)/wfb_slice_slow.insertion]
+    set insertion [string trim [read $handle]]
+    close $handle
+    global_route -start_incremental
+    align_slice_trunks [mean_clock_arrival clk slow] $insertion $step $pad_master
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "wfb_slice"} {
+            puts [format "Clock: %s registers at %.1f ps after the trunks, top registers' mean %.1f ps" [$inst getName] \
+                [expr {[iterm_arrival [$inst findITerm clk]] + $insertion}] [mean_clock_arrival clk slow]]
+        }
+    }
+    read_sdc $::env(WFB_TOP_SDC)
+    estimate_parasitics -global_routing
+    wfb_flow_repair_design_helper
 }
