@@ -69,3 +69,66 @@ only.
 Still open after these trials: single registers on leaves that the pads did not reach (one
 capture register at 527.9 ps), the 1,464 hold buffers (mostly shift paths, against 110 on the
 unbalanced tree), and the balance at the fast corner, which the flow does not set.
+
+Clock estimates against the routed extraction
+---------------------------------------------
+
+The fourth strip's balance (runs/top_route.rst, "Fourth strip run") was made on placement
+estimates with clock wires on M5's resistance and capacitance, and came apart after routing: skew
+251.1 ps across the strip at SS, with the fill registers behind ``g_fill_gate[0]`` at 781 ps. To
+see how far each estimate can be trusted, scripts/clock_estimates.tcl wrote the slow-corner clock
+arrival of every top register on copies of that strip's databases under each source of
+parasitics, and scripts/clock_estimates.py compared them with the routed extraction (6_final.spef
+on 6_final.odb); the global-route case reruns the global route on 5_1_grt.odb with the flow's
+settings::
+
+    ESTIMATE_SOURCE=spef|placement|global_route ESTIMATE_CLOCK_RC=M5|M3 \
+      openroad -no_splash -exit scripts/clock_estimates.tcl
+    scripts/clock_estimates.py arrivals_spef.txt arrivals_placement_M5.txt ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 12 12 14
+
+   * - estimate (6,031 clk register pins)
+     - estimate range (ps)
+     - error mean (ps)
+     - error sd (ps)
+     - worst (ps)
+     - correlation
+   * - placement, clock wires on M5 (the fourth strip's)
+     - 569.3 to 616.5
+     - +33.9
+     - 34.6
+     - +195.5
+     - 0.080
+   * - placement, clock wires on M3
+     - 578.4 to 660.1
+     - +9.5
+     - 27.6
+     - +150.4
+     - 0.596
+   * - global route, rerun with the flow's settings
+     - 570.0 to 775.0
+     - -24.6
+     - 14.3
+     - -102.4
+     - 0.908
+
+The error is the routed arrival less the estimate. The routed extraction spread the registers
+from 566.8 to 781.8 ps. On placement estimates the balance is blind to most of that spread: the
+worst case is the BUFx8 ``clkbuf_3_5__f_u_spill_engine.g_fill_gate[0].u_gate.gated_clk`` at
+(381.0, 50.5) um driving twelve pad chains 50 to 90 um away, whose net took 161 ps routed
+(from 488 to 649 ps at the first pad) against 65 ps estimated. The routed clock nets go from M1
+pins through vias to M4 and above, which a per-micron figure on one layer does not model.
+
+The fifth strip therefore estimates clock wires on M3 in the tree stage (flow/wfb_top/clock.tcl),
+and balances the leaves again after global routing, on the global route's parasitics, ahead of
+the flow's repair (flow/wfb_top/route.tcl, ``rebalance_leaves`` and ``align_slice_trunks`` in
+flow/wfb_top/clock_balance.tcl): each leaf net's registers are brought to the register-weighted
+median of the leaf means by adding pads where they are early and taking pads out of their chains
+where they are late, and each slice's trunk is then padded or shortened to the top's mean. A
+trial of those procedures on the fourth strip's 5_1_grt.odb, on M3 placement estimates, took the
+top's registers from 578.4 to 660.1 ps to 586.8 to 635.7 ps with 31 pads added and 146 removed;
+the leaves left late have no pads to take out. (That trial ran in a scratch session, not from a
+committed script.)

@@ -38,9 +38,19 @@ proc repair_timing_helper {args} {
 # CLOCK BALANCE ON GLOBAL-ROUTE PARASITICS
 # The flow's first repair after global routing starts with the clock: the
 # top's leaves are balanced again to their register-weighted median on the
-# global route's parasitics, in two rounds, and the slices' trunks then to
+# global route's parasitics, in three rounds, and the slices' trunks then to
 # the top's registers' mean (clock_balance.tcl). Each round's changes are
 # routed incrementally before the next is measured.
+#
+# Edits made outside the resizer leave their nets marked as having stale
+# parasitics, which an estimate from global routing does not clear and the
+# resizer's next repair stops on (EST-0104, inconsistent parasitics state;
+# seen on the first try of this script). A placement estimate clears the
+# marks, so each re-estimate here runs one first.
+proc reestimate_global_route {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
 source [file join [file dirname [info script]] .. lib clock_tree.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 proc repair_design_helper {} {
@@ -56,12 +66,12 @@ proc repair_design_helper {} {
     report_clock_leaves $root 5
     set step [chain_pad_step]
     set target [median_leaf_mean $root]
-    for {set round 1} {$round <= 2} {incr round} {
+    for {set round 1} {$round <= 3} {incr round} {
         global_route -start_incremental
         lassign [rebalance_leaves $root $target $step $pad_master] added removed
         detailed_placement
         global_route -end_incremental
-        estimate_parasitics -global_routing
+        reestimate_global_route
         lassign [clock_spread $root] count lowest mean highest
         puts [format "Clock: rebalancing round %d to %.1f ps in steps of %.1f ps added %d and removed %d pads; %d registers %.1f to %.1f ps, mean %.1f ps" \
             $round $target $step $added $removed $count $lowest $highest $mean]
@@ -75,7 +85,7 @@ proc repair_design_helper {} {
     align_slice_trunks [mean_clock_arrival clk slow] $insertion $step $pad_master
     detailed_placement
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    reestimate_global_route
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "wfb_slice"} {
             puts [format "Clock: %s registers at %.1f ps after the trunks, top registers' mean %.1f ps" [$inst getName] \
@@ -83,6 +93,6 @@ proc repair_design_helper {} {
         }
     }
     read_sdc $::env(WFB_TOP_SDC)
-    estimate_parasitics -global_routing
+    reestimate_global_route
     wfb_flow_repair_design_helper
 }
