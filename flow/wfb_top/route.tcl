@@ -32,7 +32,21 @@ proc repair_timing_helper {args} {
     read_sdc $::env(WFB_TOP_SDC)
     puts [format "Constraints read again: clk registers' mean arrival %.1f ps" [mean_clock_arrival clk slow]]
     wfb_flow_repair_timing_helper -setup {*}$args
+    # Hold repair runs on placement estimates inside one incremental route.
+    # On global-route parasitics the resizer reroutes after every delay cell,
+    # and on the fifth strip it inserted about 470 cells in ten minutes and
+    # then no more in the next forty, with the router's maze search on every
+    # update (RepairHold::makeHoldDelay, updateDirtyRoutes); the stage was
+    # stopped there. The hold paths are short, so the estimate serves; what
+    # it leaves shows in the final report and at sign-off.
+    global_route -start_incremental
+    estimate_parasitics -placement
     repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper {*}$args
+    detailed_placement
+    global_route -end_incremental
+    reestimate_global_route
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
 }
 
 # CLOCK BALANCE ON GLOBAL-ROUTE PARASITICS
