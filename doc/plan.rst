@@ -433,14 +433,22 @@ from 488 to 683 ps, and three leaves of one fill gate reached registers up to 99
 the builder, a register more than 30 um from its leaf buffer gets a leaf buffer of its own beside
 it, fed in parallel with the old one, and every leaf is padded with delay buffers (about 30 ps
 each at the slow corner) up to the latest leaf's mean arrival, the pads placed as high in the tree
-as the leaves below allow. Each of the three SRAMs then gets a buffer beside its clock pin, fed
-from the first net above the nearest leaf that arrives 90 ps ahead of that leaf's registers at the
-slow corner, which gives the SRAM inputs their 50 ps of hold. Each slice gets a repeated trunk from the clock port along the north band to
+as the leaves below allow. The clock wires are estimated with M3's resistance and capacitance
+there. Each of the three SRAMs then gets a BUFx12f beside its clock pin, fed from the input net
+of the nearest leaf buffer that is reached from the root through buffers only (never behind a
+clock gate), or from a net further up the tree, until the pin arrives at least 60 ps ahead of
+that leaf's registers at the slow corner, which gives the SRAM inputs their 50 ps of hold. Placement estimates of the clock
+wires follow the routed ones poorly (runs/top_clock.rst), so after global routing the leaves are
+balanced again on the global route's parasitics: pads are added in front of early leaves and taken
+out of the chains of late ones, to the register-weighted median of the leaves' means, and the
+slices' trunks are padded or shortened to the top's mean. Each slice gets a repeated trunk from the clock port along the north band to
 its ``clk`` pin, with a buffer every 60 um. The slice's abstract records its own insertion delay
 (the mean latency from ``clk`` to its registers at the slow corner). The clock script pads the
 shorter trunks to the longest one, and then delays either the trunks or the top's tree at its
 root, so that the slices' registers and the top's registers have the same mean latency. The
-balance is made at the slow corner only. Each reset is asserted asynchronously and released through a
+balance is made at the slow corner only. At the top, the HB delay cells serve hold repair only:
+the resizer would otherwise take them for port and repair buffers, and slew repair follows each
+hold repair. Each reset is asserted asynchronously and released through a
 two-stage synchronizer in its own domain. Flops are reset synchronously, because the ASAP7 scan
 flops have no asynchronous reset, and the asynchronously asserted synchronizer output also forces
 every ready and valid output of its domain low. The slices take the top's synchronized reset as a

@@ -115,7 +115,11 @@ settings::
      - -102.4
      - 0.908
 
-The error is the routed arrival less the estimate. The routed extraction spread the registers
+The error is the routed arrival less the estimate. The comments in flow/wfb_top/clock.tcl and
+flow/wfb_top/clock_balance.tcl quote a first cut of the same comparison, made in a scratch session
+before the script was written, which also counted the clock pins of 28 clock gates and kept pins
+by the estimate's arrival rather than the routed one: 6,059 pins, correlation 0.28 (M5), 0.64
+(M3) and 0.92 (global route), mean errors +33.8 and +9.4 ps on placement. The routed extraction spread the registers
 from 566.8 to 781.8 ps. On placement estimates the balance is blind to most of that spread: the
 worst case is the BUFx8 ``clkbuf_3_5__f_u_spill_engine.g_fill_gate[0].u_gate.gated_clk`` at
 (381.0, 50.5) um driving twelve pad chains 50 to 90 um away, whose net took 161 ps routed

@@ -201,3 +201,116 @@ route's repair, the chain restitch fix, and the router stopped at its 25th itera
 
 The global route read the registers' mean arrival as 596.6 ps once the constraints were read
 again. Placement took 691 s, the tree 640 s and global routing 1,831 s on 12 threads.
+
+Fifth strip run (flow only)
+---------------------------
+
+``make top-gds`` on the third slice build, from the clock tree stage, with the changes that the
+fourth strip's records called for (runs/top_clock.rst, "Clock estimates against the routed
+extraction"): clock wires estimated on M3 in the tree stage, the leaves balanced again after
+global routing on its parasitics, and the HB delay cells kept to hold repair. The tree stage ran
+at commit ``3b5782b``; the global-route stage was started three times (below) and ran through at
+commit ``1e84f06``.
+
+Tree stage (721 s). The script's own lines::
+
+    Delay cells: 3115 HB cells outside hold repair made plain buffers
+    Clock: before balancing, 6031 registers 436.9 to 656.0 ps, mean 489.8 ps
+    Clock: balancing round 1 to 655.9 ps in steps of 27.3 ps placed 565 buffers; 6031 registers 614.2 to 672.4 ps, mean 641.8 ps
+    Clock: balancing round 2 to 655.9 ps in steps of 27.3 ps placed 341 buffers; 6031 registers 628.7 to 668.2 ps, mean 653.4 ps
+    Clock: u_desc_ram.u_ram/clk from clkbuf_macro_0 beside it, fed from clknet_3_4_1_clk_regs, at 567.5 ps, 3.6 um from leaf clkbuf_leaf_97_clk_regs at 650.1 ps
+    Clock: top registers 619.9 ps, slice pins u_slice0 330.934906 u_slice1 300.407715 u_slice2 323.115845 u_slice3 327.073059 after balancing
+
+The 3,115 HB cells were the port buffers (3,049 HB3xp67 and 66 HB1xp67) that the placement stage
+had made. On M3's figures the tree's insertion came out about 80 ps longer than on M5's (the top's
+registers at 628.7 to 668.2 ps against 556.6 to 586.4 ps in the fourth strip). Hold repair after the tree
+left 2,268 hold cells (1,779 in the fourth strip): the faster port buffers need more delay on the
+port paths.
+
+Global-route stage, first try (commit ``3b5782b``): stopped in the flow's repair_design with::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The rebalancing edits the database outside the resizer, which marks the nets' parasitics stale;
+an estimate from global routing does not clear those marks, a placement estimate does
+(EstimateParasitics::estimateWireParasitics). Commit ``51f69a2`` runs one before each
+global-route estimate.
+
+Second try: the rebalancing on global-route parasitics, with the clock script's lines::
+
+    Clock: on global-route parasitics, 6031 registers 605.8 to 797.8 ps, mean 702.5 ps
+    Clock: rebalancing round 1 to 701.8 ps in steps of 37.9 ps added 233 and removed 208 pads; 6031 registers 659.7 to 741.8 ps, mean 701.6 ps
+    Clock: rebalancing round 2 to 701.8 ps in steps of 37.9 ps added 42 and removed 19 pads; 6031 registers 676.3 to 824.1 ps, mean 703.1 ps
+    Clock: rebalancing round 3 to 701.8 ps in steps of 37.9 ps added 1 and removed 9 pads; 6031 registers 683.2 to 741.8 ps, mean 702.8 ps
+    Clock: u_slice1 registers at 596.1 ps against 660.8 ps, trunk pads +2
+    Clock: u_slice0 registers at 647.9 ps after the trunks, top registers' mean 661.0 ps
+    Clock: u_slice3 registers at 638.3 ps after the trunks, top registers' mean 661.0 ps
+
+So on the global route the top's registers went from 192 ps of spread to 59 ps; the leaves still
+late (741.8 ps) are ``g_fill_gate[0]``'s, whose chains had no pads left to take out. The slices'
+figures add the pin's late arrival to the abstract's mean insertion, while the top's mean is the
+midpoint of early and late, so the slices stand about 17 ps earlier than these lines say (5% of
+a 350 ps pin arrival); the next balance should read the pin's midpoint too.
+
+The flow's hold repair on global-route parasitics then stalled: it inserted about 470 delay cells
+in ten minutes and none in the next forty, the process at 100% of one core in
+``RepairHold::makeHoldDelay`` -> ``EstimateParasitics::updateParasitics`` ->
+``GlobalRouter::updateDirtyRoutes`` -> ``FastRouteCore::mazeRouteMSMD`` (read with gdb), since the
+resizer reroutes after every move when the parasitics come from the global route. The stage was
+stopped.
+
+Third try (commit ``1e84f06``, 2,577 s): hold repair on placement estimates inside one
+incremental route. It ran (1,034 endpoints, 112 s), but its own check on the global route after it
+read::
+
+    worst slack min -187.9
+    worst slack max -153.1
+
+The worst hold path is a fill register behind ``clknet_2_2_0_u_spill_engine.spill_out_clk``, a
+BUFx12f at (366.3, 11.3) um whose 17 pad chains sit 65 to 85 um east at the south edge: on the
+global route its far load sees 611 ps of slew and 203 ps of wire delay, while the placement
+estimate that the repair used did not, so the repair left the capture register about 190 ps late
+unrepaired. The placement estimate puts the clock arrivals elsewhere, which is the reason for the
+global-route balance in the first place. The run went on to detailed routing as a record of the
+balance after routing (below).
+
+A way to keep the global route's clock arrivals while the repair runs on placement estimates was
+tried in a scratch session on this stage's database, in the flow's environment: each of the 6,145
+clock sinks got its measured mean latency as an ideal clock latency, and the clocks were made
+ideal. Before any repair that read -628.2 ps of hold on 19,958 endpoints, against -45.0 ps with
+the clocks propagated: the port delays count from a reference pin, and an ideal clock's latency
+set on that pin does not reach the port's launch, so every port path was off by the whole
+insertion delay. The trial was dropped. The next try keeps the clocks propagated and reads the
+global route's parasitics of the clock nets alone back over a placement estimate, so that the
+repair's own estimates touch only data nets.
+
+A second way was tried in a scratch session on the same database, in the flow's environment
+(both corners): global route with the flow's settings (1,409 s), its parasitics of the 1,890 clock
+nets alone written out, a placement estimate for all nets, and those clock parasitics read back
+over it, so that the clocks stay propagated on the global route's wires while the data wires are
+estimated. Worst hold and setup at each step, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - parasitics
+     - hold
+     - setup
+   * - global route, all nets
+     - -69.5
+     - -166.5
+   * - placement estimate, all nets
+     - -45.0
+     - -56.5
+   * - placement estimate, clock nets from the global route
+     - -86.8
+     - -48.8
+   * - the same after hold repair (2,290 endpoints, 819 s)
+     - +0.9
+     - -128.3
+
+The repair ran in 14 minutes without stalling. Whether its result holds on the global route once
+the new cells are routed was not read in this session: the incremental route of the new cells had
+not ended when the session was closed. That reading, and the setup that the delay cells cost, decide
+whether the next run uses it.

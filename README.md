@@ -33,6 +33,17 @@ Both levels are **not signed off**. Figures below come from these runs:
 * own checks across the hierarchy (`make flat-timing clock-skew layout-check scan-sim-top
   scan-sim-slice xprop-sim`) on those two databases.
 
+The top's flow at this commit is not the fourth strip's. After that run's records, the clock
+estimates were compared with the routed extraction (runs/top_clock.rst, "Clock estimates against
+the routed extraction": placement estimates read the routed clock arrivals with a correlation of
+0.08, the global route with 0.91), and the flow now estimates clock wires on M3, balances the
+top's leaves again after global routing on its parasitics, and keeps the HB delay cells to hold
+repair. A fifth strip was built with these changes through global routing and into detailed
+routing, and not signed off (runs/top_route.rst, "Fifth strip run (flow only)"): on the global
+route its registers' spread fell from 192 to 59 ps, but its hold repair stalled on global-route
+parasitics and, rerun on placement estimates, left -187.9 ps of hold. The figures in the table
+below are the fourth strip's.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | ring records per 1,000 cycles, saturated | at least 1,000 | 1,000 | bench `test=workload` |
@@ -59,7 +70,9 @@ with slack and electrical open. No level is signed off.
 Closed: the specification, the design review table, the Murphi models, the full-size RTL of both
 levels (frozen), the testbench and reference model, SDC by level and mode, both levels through
 routing to GDS with the slice's abstract and one timing view a corner, the clock tree plans of both
-levels with the top's leaves balanced after the tree builder (runs/top_clock.rst), a
+levels with the top's leaves balanced after the tree builder and again after global routing
+(runs/top_clock.rst), a comparison of the flow's clock estimates with the routed extraction
+(scripts/clock_estimates.tcl and .py), a
 threshold-swap ECO stage at both levels, sign-off runs of both levels with every check, the scan
 shift and four-state reset simulations of the final netlists, flat timing, skew and final-layout
 checks across the hierarchy (each seen to fail on a broken input), the virus drop map of the strip,
@@ -67,12 +80,17 @@ and `make signoff`.
 
 Open (each in signoff/pending with its figure):
 
-* the top's timing: the balance of its clock leaves is made on placement parasitics, and after
-  routing some pad chains sit at the end of long tree wires (up to 197 ps), so the fill registers
-  come out late (skew 251 ps across the strip, port registers up to 59.5 ps from the mean); one LSU
-  fill input behind two hold delay cells (-423.5 ps) and the fill paths into the slices' spine
-  pins;
-* slew at the top (245 pins, worst four output port buffers at 0.84 ns);
+* the top's timing: in the fourth strip the balance of its clock leaves was made on placement
+  estimates, which follow the routed clock poorly, so the fill registers came out late after
+  routing (skew 251 ps across the strip, port registers up to 59.5 ps from the mean), with one LSU
+  fill input behind two HB4 hold delay cells on a long wire (-423.5 ps) and the fill paths into the
+  slices' spine pins. The flow now balances again on the global route and keeps the delay cells to
+  hold repair; what remains open there is a hold repair after global routing that neither stalls
+  on the router nor loses the clock's arrivals (runs/top_route.rst, "Fifth strip run (flow
+  only)"), the tree builder's long leaf-level nets at the south edge (a BUFx12f 65 to 85 um from
+  its 17 loads, 611 ps of slew on the global route), and a balance at the fast corner;
+* slew at the top (245 pins, worst four output port buffers at 0.84 ns: HB1xp67 cells, which the
+  flow now makes plain buffers);
 * the slice's fill feedthrough (-30.3 ps: the middle repeaters of bits in the store band sit
   beside a store, so the two halves are uneven) and one store input behind a slow hold delay cell
   (-26.9 ps); 9 slew pins in the slice;
