@@ -184,10 +184,10 @@ routing is run. Records of each run are beside this table.
      - 37,817 logic cells at the top, 134,829 in the strip
    * - top_route, fifth strip (flow only: M3 clock estimate, balance again on the global route, delay cells for hold only)
      - wfb_top
-     - global route; detailed routing not finished in the session
+     - global route; detailed routing stopped at 267 violations after two hours
      - -153.1 at global route, after hold repair on placement estimates
      - not read
      - -187.9 at global route
-     - not run
+     - 267 router violations when stopped
      - 0
      - 39,189 cells in the legalizer's count after the global-route repair

@@ -274,6 +274,11 @@ unrepaired. The placement estimate puts the clock arrivals elsewhere, which is t
 global-route balance in the first place. The run went on to detailed routing as a record of the
 balance after routing (below).
 
+Detailed routing of the third try started at 00:48 on 12 threads. The router's violation count
+after each pass: 22,728, 5,517, 5,298, 818, 547, 415, 362, 318 and 267 (after its 8th
+optimization iteration, two hours in; the fourth strip's run reached 0 at the 13th). It was stopped
+there to close the session, so this strip has no routed database, sign-off run or own checks.
+
 A way to keep the global route's clock arrivals while the repair runs on placement estimates was
 tried in a scratch session on this stage's database, in the flow's environment: each of the 6,145
 clock sinks got its measured mean latency as an ideal clock latency, and the clocks were made
@@ -312,5 +317,5 @@ estimated. Worst hold and setup at each step, in ps:
 
 The repair ran in 14 minutes without stalling. Whether its result holds on the global route once
 the new cells are routed was not read in this session: the incremental route of the new cells had
-not ended when the session was closed. That reading, and the setup that the delay cells cost, decide
+not ended after 45 minutes, when the session was closed. That reading, and the setup that the delay cells cost, decide
 whether the next run uses it.

@@ -38,8 +38,8 @@ estimates were compared with the routed extraction (runs/top_clock.rst, "Clock e
 the routed extraction": placement estimates read the routed clock arrivals with a correlation of
 0.08, the global route with 0.91), and the flow now estimates clock wires on M3, balances the
 top's leaves again after global routing on its parasitics, and keeps the HB delay cells to hold
-repair. A fifth strip was built with these changes through global routing and into detailed
-routing, and not signed off (runs/top_route.rst, "Fifth strip run (flow only)"): on the global
+repair. A fifth strip was built with these changes through global routing; its detailed routing
+was stopped unfinished, and it was not signed off (runs/top_route.rst, "Fifth strip run (flow only)"): on the global
 route its registers' spread fell from 192 to 59 ps, but its hold repair stalled on global-route
 parasitics and, rerun on placement estimates, left -187.9 ps of hold. The figures in the table
 below are the fourth strip's.
