@@ -189,6 +189,77 @@ proc split_far_leaves {root max_um} {
     return $made
 }
 
+# LONG TREE NETS
+# A tree net above the leaves (no register on it) whose buffer stands more
+# than max_um from one of its loads' pins gets a repeater of the buffer's
+# master at its loads' centre, and the loads move to the repeater. On the
+# fifth strip's tree, 60 such nets ran 46 to 150 um, among them a BUFx12f of
+# the spill output gate's tree 65 to 85 um from its 17 loads, which read
+# 611 ps of clock slew on the global route; wire delay on those nets does not
+# scale with the corner as the buffers' does, so a balance made at the slow
+# corner came apart at the fast one. The slices' trunks and the SRAM clock
+# buffers are left as built.
+proc repeat_far_nets {root max_um} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set limit [expr {$max_um * $units}]
+    if {![info exists ::wfb_repeat_buffers]} {
+        set ::wfb_repeat_buffers 0
+    }
+    set made 0
+    foreach net [clock_nets_below $root] {
+        if {[llength [clock_sinks $net]] > 0} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {[string match clkbuf_trunk_* [$buffer getName]] || [string match clkbuf_macro_* [$buffer getName]]} {
+            continue
+        }
+        lassign [iterm_location $driver] x0 y0
+        set loads {}
+        set longest 0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            lappend loads $iterm
+            lassign [iterm_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+            set longest [expr {max($longest, abs($x - $x0) + abs($y - $y0))}]
+        }
+        if {$longest <= $limit || [llength $loads] == 0} {
+            continue
+        }
+        set cx [expr {int([mean_of $xs])}]
+        set cy [expr {int([mean_of $ys])}]
+        set stem "clkbuf_repeat_$::wfb_repeat_buffers"
+        incr ::wfb_repeat_buffers
+        set repeater [odb::dbInst_create $block [$buffer getMaster] $stem]
+        set output [odb::dbNet_create $block "${stem}_net"]
+        $output setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation $cx $cy
+        $repeater setPlacementStatus PLACED
+        puts [format "Clock: %s drove %d loads up to %.1f um away; %s at (%.1f, %.1f) um repeats it" \
+            [$net getName] [llength $loads] [expr {$longest / double($units)}] $stem \
+            [expr {$cx / double($units)}] [expr {$cy / double($units)}]]
+        incr made
+    }
+    return $made
+}
+
 # ARRIVAL SPREAD
 # The registers' clock arrivals below a root, as {count minimum mean maximum}.
 proc clock_spread {root} {
@@ -612,4 +683,52 @@ proc chain_pad_step {} {
         error "no chain of two balance pads to measure a step on"
     }
     return [expr {max(5.0, [mean_of $steps])}]
+}
+
+# SRAM CLOCKS ON GLOBAL-ROUTE PARASITICS
+# The SRAMs hang on the tree lead ps ahead of the nearest leaf on placement
+# estimates. On the fifth strip's global route, after the leaves were
+# balanced again to 701.8 ps, the staging SRAMs' clock pins stood at 505 ps
+# and their read data reached lsu_spill_data 267 ps after that (hold -75.3 ps
+# on 223 endpoints, and the fill data's 502 more behind them). Each SRAM
+# clock buffer gets pads in front of it, or loses the pads put there, until
+# its pin is lead ps ahead of the target. Returns the pads added less those
+# taken out.
+proc realign_macros {target lead step master} {
+    set block [ord::get_db_block]
+    set change 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_macro_\d+$} [$inst getName]]} {
+            continue
+        }
+        set pin ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set pin $iterm
+            }
+        }
+        if {$pin eq ""} {
+            error "[$inst getName] drives no SRAM clock pin"
+        }
+        set arrival [iterm_arrival $pin]
+        if {$arrival eq ""} {
+            error "no clock arrival at the SRAM clock pin behind [$inst getName]"
+        }
+        set count [expr {int(round(($target - $lead - $arrival) / $step))}]
+        if {$count > 0} {
+            set input [$inst findITerm A]
+            insert_chain [$input getNet] $count $master [$inst getLocation] \
+                "clkbuf_macro_pad_[$inst getName]" [list $input]
+        } elseif {$count < 0} {
+            set pads [pads_above $inst clkbuf_macro_pad_*]
+            set count [expr {-min(-$count, [llength $pads])}]
+            foreach pad [lrange $pads 0 [expr {-$count - 1}]] {
+                remove_pad $pad
+            }
+        }
+        puts [format "Clock: %s/clk at %.1f ps against %.1f ps, pads %+d" [[$pin getInst] getName] \
+            $arrival [expr {$target - $lead}] $count]
+        incr change $count
+    }
+    return $change
 }

@@ -16,6 +16,9 @@ estimate_parasitics -placement
 foreach clock {clk reg_clk} {
     puts "Clock: [split_far_leaves [[$block findBTerm $clock] getNet] 30.0] leaf buffers added on $clock"
 }
+foreach clock {clk reg_clk} {
+    puts "Clock: [repeat_far_nets [[$block findBTerm $clock] getNet] 50.0] repeaters added on $clock"
+}
 detailed_placement
 estimate_parasitics -placement
 set clk_root [[$block findBTerm clk] getNet]
@@ -148,9 +151,12 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 # Slew and capacitance repair with the configured margin, here where the
 # parasitics are the placement's estimate (see route.tcl).
-# Setup first, then hold with the delay cells and slew repair after them
-# (delay_cells.tcl).
+# Setup only: hold is repaired after global routing, once the leaves have
+# been balanced again on its parasitics (route.tcl). On the fifth strip the
+# 2,268 delay cells that hold repair placed here, on placement estimates,
+# did not fit the clock that the global route then measured: 959 endpoints
+# still missed hold there, by up to 86.8 ps, with the clock nets' global-route
+# parasitics over placement estimates.
 repair_design_helper
 repair_timing_helper -setup
-repair_hold_with_delay_cells repair_timing_helper repair_design_helper -max_buffer_percent 40
 detailed_placement

@@ -22,29 +22,117 @@ unset -nocomplain ::env(SLEW_MARGIN)
 # late and every output 85 ps early. Repair here reads the constraints again
 # once the global-route parasitics are in, so that the pin is picked afresh.
 #
-# Setup is repaired first, then hold with the delay cells, with slew repair
-# after them (delay_cells.tcl).
+# HOLD REPAIR ON THE GLOBAL ROUTE'S CLOCK
+# Setup is repaired on the global route's parasitics. Hold is repaired with
+# the clock nets' global-route parasitics read back over a placement
+# estimate of the data nets, and the design is then routed globally again
+# from the start.
+#   - On global-route parasitics the resizer reroutes after every delay cell:
+#     on the fifth strip it inserted about 470 cells in ten minutes and then
+#     none in the next forty (RepairHold::makeHoldDelay, updateDirtyRoutes).
+#   - On placement estimates alone the clock is elsewhere (correlation 0.60
+#     with the routed arrivals against the global route's 0.91): the fifth
+#     strip left -187.9 ps of hold on the global route that way.
+#   - The clock nets' parasitics over placement estimates let the repair run
+#     in 14 minutes on 2,290 endpoints in a trial on the fifth strip, to
+#     +0.9 ps on that model. Routing its 2,449 new cells incrementally had not
+#     ended after 45 minutes, where a global route from the start takes about
+#     20.
+# Setup is repaired once more on the new global route, and the delay cells,
+# slew repair and the second hold pass are as in delay_cells.tcl.
 source [file join [file dirname [info script]] delay_cells.tcl]
 rename repair_timing_helper wfb_flow_repair_timing_helper
 rename repair_design_helper wfb_flow_repair_design_helper
+
+# The clock nets' parasitics from the estimate in use, written for each
+# corner (the estimate names the files by corner) and cut down to the clock
+# nets.
+proc write_clock_spef {stem} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clock_nets [string map {\\ {}} [$net getName]] 1
+        }
+    }
+    foreach name [sta::scenes] {
+        file delete ${stem}_$name.spef
+    }
+    estimate_parasitics -global_routing -spef_file ${stem}.spef
+    set written {}
+    foreach name [sta::scenes] {
+        set full ${stem}_$name.spef
+        if {![file exists $full]} {
+            error "the estimate wrote no $full"
+        }
+        set in [open $full r]
+        set out [open ${stem}_clock_$name.spef w]
+        set map {}
+        set section head
+        set keep 1
+        set kept 0
+        while {[gets $in line] >= 0} {
+            if {[string match "*NAME_MAP*" $line]} {
+                set section map
+                puts $out $line
+                continue
+            }
+            if {[string match "*D_NET *" $line]} {
+                set section nets
+                set token [lindex $line 1]
+                set net_name [expr {[dict exists $map $token] ? [dict get $map $token] : $token}]
+                set keep [dict exists $clock_nets [string map {\\ {}} $net_name]]
+                if {$keep} {
+                    incr kept
+                }
+            }
+            if {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)} $line -> index net_name]} {
+                dict set map $index $net_name
+            }
+            if {$section ne "nets" || $keep} {
+                puts $out $line
+            }
+        }
+        close $in
+        close $out
+        file delete $full
+        if {$kept == 0} {
+            error "no clock net in $full"
+        }
+        puts "Clock parasitics: $kept of [dict size $clock_nets] clock nets at $name in ${stem}_clock_$name.spef"
+        lappend written $name ${stem}_clock_$name.spef
+    }
+    return $written
+}
+
+proc report_slacks {label} {
+    puts [format "Slack %s: hold %.1f ps, setup %.1f ps" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
 proc repair_timing_helper {args} {
     set ::clock_tree_built 1
     read_sdc $::env(WFB_TOP_SDC)
     puts [format "Constraints read again: clk registers' mean arrival %.1f ps" [mean_clock_arrival clk slow]]
     wfb_flow_repair_timing_helper -setup {*}$args
-    # Hold repair runs on placement estimates inside one incremental route.
-    # On global-route parasitics the resizer reroutes after every delay cell,
-    # and on the fifth strip it inserted about 470 cells in ten minutes and
-    # then no more in the next forty, with the router's maze search on every
-    # update (RepairHold::makeHoldDelay, updateDirtyRoutes); the stage was
-    # stopped there. The hold paths are short, so the estimate serves; what
-    # it leaves shows in the final report and at sign-off.
-    global_route -start_incremental
+    report_slacks "after setup repair, global route"
+
+    set clock_files [write_clock_spef $::env(OBJECTS_DIR)/grt_hold]
     estimate_parasitics -placement
-    repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper {*}$args
+    foreach {corner path} $clock_files {
+        read_spef -corner $corner $path
+    }
+    report_slacks "clock nets on the global route, data nets on placement estimates"
+    repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper \
+        -max_buffer_percent 40 {*}$args
+    report_slacks "after hold repair, same model"
     detailed_placement
-    global_route -end_incremental
+
+    do_global_route ""
     reestimate_global_route
+    report_slacks "after the second global route"
+    wfb_flow_repair_timing_helper -setup {*}$args
+    report_slacks "after setup repair on the second global route"
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
 }
@@ -53,7 +141,8 @@ proc repair_timing_helper {args} {
 # The flow's first repair after global routing starts with the clock: the
 # top's leaves are balanced again to their register-weighted median on the
 # global route's parasitics, in three rounds, and the slices' trunks then to
-# the top's registers' mean (clock_balance.tcl). Each round's changes are
+# the top's registers' mean and the SRAM clock pins to 60 ps ahead of it
+# (clock_balance.tcl). Each round's changes are
 # routed incrementally before the next is measured.
 #
 # Edits made outside the resizer leave their nets marked as having stale
@@ -96,10 +185,21 @@ proc repair_design_helper {} {
     set insertion [string trim [read $handle]]
     close $handle
     global_route -start_incremental
-    align_slice_trunks [mean_clock_arrival clk slow] $insertion $step $pad_master
+    set top_mean [mean_clock_arrival clk slow]
+    align_slice_trunks $top_mean $insertion $step $pad_master
+    realign_macros $top_mean 60.0 $step $pad_master
     detailed_placement
     global_route -end_incremental
     reestimate_global_route
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_macro_\d+$} [$inst getName]]} {
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    puts [format "Clock: %s/clk at %.1f ps after realignment" [[$iterm getInst] getName] [iterm_arrival $iterm]]
+                }
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "wfb_slice"} {
             puts [format "Clock: %s registers at %.1f ps after the trunks, top registers' mean %.1f ps" [$inst getName] \
