@@ -433,15 +433,23 @@ from 488 to 683 ps, and three leaves of one fill gate reached registers up to 99
 the builder, a register more than 30 um from its leaf buffer gets a leaf buffer of its own beside
 it, fed in parallel with the old one, and every leaf is padded with delay buffers (about 30 ps
 each at the slow corner) up to the latest leaf's mean arrival, the pads placed as high in the tree
-as the leaves below allow. The clock wires are estimated with M3's resistance and capacitance
-there. Each of the three SRAMs then gets a BUFx12f beside its clock pin, fed from the input net
+as the leaves below allow. Before that, every tree net above the leaves whose buffer stands more
+than 50 um from one of its loads gets a repeater at its loads' centre, since a long wire's delay
+does not follow the corner as a buffer's does. The clock wires are estimated with M3's resistance
+and capacitance there. Each of the three SRAMs then gets a BUFx12f beside its clock pin, fed from the input net
 of the nearest leaf buffer that is reached from the root through buffers only (never behind a
 clock gate), or from a net further up the tree, until the pin arrives at least 60 ps ahead of
 that leaf's registers at the slow corner, which gives the SRAM inputs their 50 ps of hold. Placement estimates of the clock
 wires follow the routed ones poorly (runs/top_clock.rst), so after global routing the leaves are
 balanced again on the global route's parasitics: pads are added in front of early leaves and taken
-out of the chains of late ones, to the register-weighted median of the leaves' means, and the
-slices' trunks are padded or shortened to the top's mean. Each slice gets a repeated trunk from the clock port along the north band to
+out of the chains of late ones, to the register-weighted median of the leaves' means, the
+slices' trunks are padded or shortened to the top's mean, and each SRAM clock pin is padded to
+60 ps ahead of that mean. Hold is repaired after that, with the clock nets' global-route parasitics
+read over a placement estimate of the data nets, and the design is then routed globally from the
+start. After detailed routing, the finishing stage times the routed top on its own extraction,
+moves each slice toward the middle of the top's registers' span by swapping its trunk's cells
+between threshold flavours as far as the hold slack into the slice allows, and makes the cells of
+hold-missing paths the slower flavour where setup allows; neither needs a new route. Each slice gets a repeated trunk from the clock port along the north band to
 its ``clk`` pin, with a buffer every 60 um. The slice's abstract records its own insertion delay
 (the mean latency from ``clk`` to its registers at the slow corner). The clock script pads the
 shorter trunks to the longest one, and then delays either the trunks or the top's tree at its

@@ -128,12 +128,17 @@ top-route: top-grt
 	$(call run_top_stage,$(TOP_DIR),5_route,$(TOP_DIR)/5_1_grt.key,/dev/null,$(TOP_DIR)/5_route.odb,\
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Finishing: fill, the threshold-swap ECO (chosen on extracted parasitics,
-# made on the filled database), and the
-# final report with the finishing script.
+# Finishing: fill, the slices' clock trim by threshold flavour and the
+# threshold-swap ECO (each chosen on extracted parasitics, made on the filled
+# database by the same apply script), and the final report with the
+# finishing script.
 top-final: top-route
-	$(call run_top_stage,$(TOP_DIR),6_final,$(TOP_DIR)/5_route.key,flow/wfb_top/layer_rc.tcl flow/wfb_top/finish.tcl flow/lib/vt_eco.tcl flow/lib/vt_eco_apply.tcl,$(TOP_DIR)/6_final.odb,\
+	$(call run_top_stage,$(TOP_DIR),6_final,$(TOP_DIR)/5_route.key,flow/wfb_top/layer_rc.tcl flow/wfb_top/finish.tcl flow/lib/vt_eco.tcl flow/lib/vt_eco_apply.tcl \
+	  flow/wfb_top/clock_trim.tcl flow/wfb_top/eco_clock.tcl flow/wfb_top/clock_balance.tcl flow/lib/clock_tree.tcl \
+	  $(SLICE_ABSTRACT)/wfb_slice_slow.insertion $(SLICE_ABSTRACT)/wfb_slice_fast.insertion,$(TOP_DIR)/6_final.odb,\
 	  $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/wfb_top/clock_trim.tcl RUN_LOG_NAME_STEM=6_clock_trim && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/vt_eco_apply.tcl RUN_LOG_NAME_STEM=6_clock_trim_apply && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/vt_eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/vt_eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply && \
 	  $(TOP_ORFS) do-6_final.sdc do-6_report elapsed,FINISHING)

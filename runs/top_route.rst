@@ -319,3 +319,74 @@ The repair ran in 14 minutes without stalling. Whether its result holds on the g
 the new cells are routed was not read in this session: the incremental route of the new cells had
 not ended after 45 minutes, when the session was closed. That reading, and the setup that the delay cells cost, decide
 whether the next run uses it.
+
+Sixth strip run
+---------------
+
+``make top-gds`` on the third slice build, from the clock tree stage, with the changes that the
+fifth strip's records called for (commit ``2d0cb39``). In a scratch session on the fifth strip's
+global-route database, with the clock nets' global-route parasitics read over a placement
+estimate, 959 endpoints missed hold (2,290 within the 10 ps margin), and they fell into few
+classes: the staging SRAMs' read data into ``lsu_spill_data`` (223 endpoints, worst -75.3 ps) and
+the fill data registers behind them (502, -55.0 ps), with the SRAMs' clock pins at 505 ps and the
+capture registers at 772 ps, since the global-route balance had moved the registers later and not
+the SRAMs; and scan shift paths between neighbours on different gated leaves (``capture_beat1``,
+-86.8 ps). The worst fast-corner paths ran between a leaf that the balance had padded with
+buffers and one at the end of a long tree wire: buffers are twice as fast at FF, wires are not, so
+a balance made at SS comes apart at FF. The changes:
+
+* tree stage: a repeater of the same master at the loads' centre for every tree net above the
+  leaves whose loads stand more than 50 um from its buffer (25 on ``clk``, 2 on ``reg_clk``; the
+  longest drove 2 loads 151 um away), and no hold repair there, since the tree is balanced again
+  after global routing;
+* global-route stage: after the leaves and the slices' trunks are balanced again, each SRAM clock
+  pin is padded to 60 ps ahead of the top's registers' mean; setup is repaired on the global route;
+  hold is repaired with the clock nets' global-route parasitics read over a placement estimate
+  (the trial of the fifth strip), and the design is then routed globally from the start, with a
+  last setup repair on that route.
+
+Tree stage (801 s)::
+
+    Clock: 25 repeaters added on clk
+    Clock: 2 repeaters added on reg_clk
+    Clock: before balancing, 6031 registers 453.6 to 696.1 ps, mean 528.5 ps
+    Clock: balancing round 1 to 694.6 ps in steps of 32.9 ps placed 409 buffers; 6031 registers 620.3 to 694.1 ps, mean 652.5 ps
+    Clock: balancing round 2 to 694.6 ps in steps of 32.9 ps placed 413 buffers; 6031 registers 668.4 to 704.2 ps, mean 683.7 ps
+    Clock: top registers 647.2 ps, slice pins u_slice0 330.934906 u_slice1 300.407715 u_slice2 323.115845 u_slice3 327.073059 after balancing
+
+The repeaters made the latest leaves (the ring's spill clock) about 40 ps later on the placement
+estimate than in the fifth strip (696.1 against 656.0 ps), so the whole tree was padded to 694.6 ps.
+
+Global-route stage (4,384 s, of which two global routes of 14 and 19 minutes and the hold repair
+15 minutes)::
+
+    Clock: on global-route parasitics, 6031 registers 646.0 to 845.0 ps, mean 726.7 ps
+    Clock: rebalancing round 1 to 728.5 ps in steps of 35.6 ps added 160 and removed 202 pads; 6031 registers 688.3 to 779.5 ps, mean 726.1 ps
+    Clock: rebalancing round 2 to 728.5 ps in steps of 35.6 ps added 42 and removed 10 pads; 6031 registers 686.2 to 779.5 ps, mean 727.4 ps
+    Clock: rebalancing round 3 to 728.5 ps in steps of 35.6 ps added 15 and removed 0 pads; 6031 registers 709.6 to 779.5 ps, mean 727.8 ps
+    Clock: u_desc_ram.u_ram/clk at 603.7 ps against 624.2 ps, pads +1
+    Clock: u_spill_engine.u_stage_high.u_macro/clk at 616.0 ps against 624.2 ps, pads +0
+    Clock: u_spill_engine.u_stage_low.u_macro/clk at 647.6 ps against 624.2 ps, pads +0
+    Clock: u_slice0 registers at 670.5 ps after the trunks, top registers' mean 684.3 ps
+    Clock: u_slice1 registers at 649.4 ps after the trunks, top registers' mean 684.3 ps
+    Clock: u_slice2 registers at 657.9 ps after the trunks, top registers' mean 684.3 ps
+    Clock: u_slice3 registers at 664.6 ps after the trunks, top registers' mean 684.3 ps
+    Slack after setup repair, global route: hold -87.2 ps, setup -7.3 ps
+    Slack clock nets on the global route, data nets on placement estimates: hold -122.8 ps, setup 31.8 ps
+    Slack after hold repair, same model: hold 10.0 ps, setup -76.5 ps
+    Slack after the second global route: hold -58.4 ps, setup -143.0 ps
+    Slack after setup repair on the second global route: hold -58.4 ps, setup -31.5 ps
+
+On the global route the top's registers spread over 70 ps (late arrivals; 192 ps before the
+rebalance), the SRAM clock pins stand at 616 to 648 ps (late arrivals) against a target of
+624.2 ps, and setup before the hold repair was -7.3 ps (fifth strip: -153.1 ps). The hold repair ran on 3,503
+endpoints and put in 2,438 delay cells; on its own model it met hold with 10 ps to spare, but the
+second global route, which also routed the clock nets again around the new cells, read -58.4 ps:
+the model holds the clock where the first route put it. With the delay cells setup fell from
++31.8 to -76.5 ps on the model and from -7.3 to -143.0 ps on the route; the last setup repair
+brought it back to -31.5 ps.
+
+The slices' lines above add the late arrival at the slice's pin to the abstract's mean insertion
+delay, a midway figure, and compare that with the top's midway mean (the sign-off's measure);
+by the sign-off's measure the slices stand about 18 ps earlier still, 32 to 53 ps before the top's
+mean. The finishing stage now trims them (below).
