@@ -191,3 +191,12 @@ routing is run. Records of each run are beside this table.
      - 267 router violations when stopped
      - 0
      - 39,189 cells in the legalizer's count after the global-route repair
+   * - top_route, sixth strip (tree repeaters, hold after global routing on the route's clock, SRAM realignment, trunk trim by flavour)
+     - wfb_top
+     - routed, GDS, sign-off
+     - -5.1 at global route; -14.1 at sign-off (2 endpoints)
+     - -26.2 at sign-off
+     - -58.4 at global route; -47.6 (SS, 153 endpoints) and -63.6 (FF) at sign-off
+     - 0 router violations after 7 iterations
+     - 0
+     - 40,665 cells at the top

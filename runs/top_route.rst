@@ -390,3 +390,77 @@ The slices' lines above add the late arrival at the slice's pin to the abstract'
 delay, a midway figure, and compare that with the top's midway mean (the sign-off's measure);
 by the sign-off's measure the slices stand about 18 ps earlier still, 32 to 53 ps before the top's
 mean. The finishing stage now trims them (below).
+
+The global-route database read again in a scratch session (global-route parasitics, both
+corners): hold -58.4 ps on 193 endpoints, setup -5.1 ps (two clock gate enables). The hold misses
+by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - endpoints
+     - count
+     - worst (ps)
+     - cause
+   * - ``lsu_spill_data`` D, from the staging SRAMs' read data
+     - 109
+     - -44.9
+     - SRAM clock at 546 ps early, capture register at 788 ps late (SS): the 60 ps lead plus the
+       derates leave less than the SRAM's 196 ps clock-to-output
+   * - ``fill_beat_data`` D, from the ``lsu_fill_data`` inputs
+     - 51
+     - -53.6
+     - at FF the fill input gate's registers are clocked 133 ps after the register that the port
+       budgets count from; the balance is made at SS, where the pads (buffers) and the long tree
+       wires of that branch add up alike, and at FF the buffers are twice as fast and the wires
+       are not
+   * - ``fill_beat*``, ``fill_meta`` D and scan shift between neighbours (``capture_beat1`` SI)
+     - 33
+     - -58.4
+     - neighbours on leaves of different gates, as above
+
+The flavour swaps of the finishing stage can slow the cells of a data path, but the SRAM read
+paths have no cell, and the port paths' delay cells are already the slowest flavour; these
+misses need the SRAM lead taken from the capture registers' late and the launch registers' early
+arrivals with the derates, and a tree whose branches have the same mix of buffer and wire delay.
+
+The same database's register clock arrivals by the sign-off's measure (midway between early and
+late), at both corners: 661.8 to 772.0 ps at SS (mean 687.7 ps) and 388.1 to 483.0 ps at FF (mean
+415.5 ps). The FF arrivals follow the SS ones at a ratio of 0.604 with a residual of 8.0 ps (sd;
+at most +26.6 ps), and the residual does not follow the number of pads above a register
+(correlation -0.11). So at this stage the fast corner's spread is the slow corner's, scaled; what
+widened the slow corner's spread from the rebalance's 70 ps (late arrivals) to 110 ps is the
+second global route, which routed the clock nets again around the delay cells: the latest leaves
+(``capture_clk`` and ``fill_in_clk``, 755 to 772 ps) are among those that the rebalance had
+brought in. A balance after the last global route, or a last route that keeps the clock nets'
+routes, is the next step.
+
+Detailed routing (5,754 s; router 1 h 31 min on 12 threads, 24.2 GB at peak) converged to 0
+violations at its 7th iteration: 21,496, 4,865, 4,028, 262, 33, 15, 15 and 0 (fifth strip: 267
+after the 8th, stopped; fourth strip: 0 at the 13th).
+
+Finishing (832 s, commit ``c253bc1``) with the trunk trim and hold pass of clock_trim.tcl before
+the threshold-swap ECO. Their lines, on the routed extraction (midway arrivals)::
+
+    Clock before the trim at slow: top registers 645.3 to 765.2 ps, mean 672.2 ps; slice register means u_slice0 636.0, u_slice1 611.0, u_slice2 599.4, u_slice3 596.1
+    Clock before the trim at fast: top registers 380.2 to 489.7 ps, mean 410.6 ps; slice register means u_slice0 387.3, u_slice1 363.7, u_slice2 356.5, u_slice3 359.8
+    Clock trim: target 705.2 ps at the slow corner, worst hold -63.6 ps, hold TNS -3745.9 ps
+    Clock trim: u_slice0 registers from 636.0 to 702.2 ps against 705.2 ps, 8 trunk cells made slower
+    Clock trim: u_slice1 registers from 611.0 to 693.2 ps against 705.2 ps, 10 trunk cells made slower
+    Clock trim: u_slice2 registers from 599.4 to 677.5 ps against 705.2 ps, 10 trunk cells made slower
+    Clock trim: u_slice3 registers from 596.0 to 670.8 ps against 705.2 ps, 10 trunk cells made slower
+    Clock after the trim at fast: top registers 380.2 to 489.6 ps, mean 410.6 ps; slice register means u_slice0 412.3, u_slice1 391.0, u_slice2 382.0, u_slice3 386.1
+    Hold by flavour: round 1, 212 paths, 46 cells made slower; worst hold -63.6 ps, hold TNS -3735.5 ps, worst setup -57.0 ps
+    Hold by flavour: round 2, 207 paths, 2 cells made slower; worst hold -63.6 ps, hold TNS -3735.5 ps, worst setup -57.0 ps
+    ECO before: setup -57.0 ps, hold -63.6 ps, 506 drivers over the slew limit
+    ECO after: setup -13.7 ps, hold -63.6 ps, 268 drivers over the slew limit
+
+The routed slices stood 36 to 76 ps before the top's mean by the sign-off's measure, as the
+global-route figures had said; the trim took all four into the top's span (671 to 702 ps against
+645 to 765 ps) without any loss of hold slack, since the paths into the slices had that much to
+spare. The top's own span, 120 ps, is now the skew's floor. The hold pass took little off (212
+endpoints missing hold, 3,745.9 to 3,735.5 ps of hold TNS): its cells are few on the paths that
+miss. The final report (6_report, 40,665 cells at the top): setup -14.3 ps (TNS -26.8 ps, two
+endpoints), hold -63.7 ps (TNS -3,735.5 ps, 210 endpoints), the worst a scan shift path between
+``capture_beat1`` neighbours at FF.

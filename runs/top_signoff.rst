@@ -155,3 +155,71 @@ The drop rose from 0.48% with one 8 um M9 strap a bump to 1.76% with four 1.6 um
 of metal, 13.6 um apart at the edges), within the top's 1.9% but with little left; wider bump
 pads or a fifth strap are the next knob. runs/img/wfb_top_ir_virus.png is redrawn from this run.
 
+
+Sixth strip run
+---------------
+
+``signoff run signoff/wfb_top.toml --record`` on the sixth strip (runs/top_route.rst, "Sixth
+strip run": tree, global and detailed routing at commit ``2d0cb39``, finishing with the trunk trim
+at commit ``c253bc1``, on the third slice build), 36 minutes::
+
+    SIGNOFF OPEN wfb_top (not signed off): 26 passed; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, record
+
+Every failure is on the pending list; no check failed outright (fourth strip: routing, ir and drc
+failed on stale rows and bump points). Against the fourth strip, with the tool's lines:
+
+* ``slack``: setup is down to two endpoints, the launch queue's clock gate enables, and hold is
+  worse and wider::
+
+      fail setup/func/SS: -0.014057 ns (at least 0), launch_ready to u_launch_queue.g_entry[1].u_gate.u_icg/ENA; 2 of 15128 endpoints miss, by 0.02623 ns in all
+      fail hold/func/SS: -0.047638 ns (at least 0), u_spill_engine.u_stage_high.u_macro/rd_out[146] to u_spill_engine.lsu_spill_data[402]$_DFF_P_/D; 153 of 15128 endpoints miss, by 3.735 ns in all
+      fail hold/func/TT: -0.053642 ns (at least 0), u_spill_engine.capture_beat1[275]$_DFF_P_/QN to u_spill_engine.capture_beat1[258]$_DFF_P_/SI; 18 of 15128 endpoints miss, by 0.393 ns in all
+      fail hold/func/FF: -0.063626 ns (at least 0), u_spill_engine.capture_beat1[275]$_DFF_P_/QN to u_spill_engine.capture_beat1[258]$_DFF_P_/SI; 59 of 15128 endpoints miss, by 1.01 ns in all
+
+  (fourth strip: setup -423.5 ps on 18 endpoints, hold -32.8 ps on 25). The SS hold misses are the
+  staging SRAMs' read data: the SRAM clock pins stand at 552 to 579 ps against the top registers'
+  mean of 672 ps (make clock-skew), the 60 ps lead that the global-route stage set, widened by the
+  routing and the derates. The FF misses are scan shift paths between neighbours on leaves of
+  different gates.
+* ``clocks``: clock slew passes; port skew is 67.2 ps at each corner, 40 of 2,726 port registers
+  over 50 ps (fourth strip: 59.5 ps, 34 to 353)::
+
+      fail port_skew/func/SS/clk: 0.067218 ns (at most 0.05), u_spill_engine.fill_beat_data[63]$_DFF_P_/CLK at 0.7393, mean 0.6721; 40 of 2726 port registers over
+
+* ``electrical``: 303 pins over the slew limit at SS (fourth strip 245), worst 0.547 ns (0.840
+  before): the 136 loads of ``net11740``, a select of the staging SRAM write data driven by one
+  BUFx8 from placement; 4 drivers over their capacitance limit (worst ``_41056_/Y`` 29.2 fF of
+  23.0 fF).
+* ``levels`` stays open, since the slice's own run is open.
+* ``ir`` passes with the regenerated bump points (VDD 1.570%, VSS 1.761% of 0.7 V, limit 1.9%, by
+  scripts/ir_map.py on this run's report); ``routing``, ``drc`` (162 windows) and ``lvs`` pass.
+
+Passed: lock, placement, size, grid, design, structure, crossings, equiv, parasitics, bench,
+corners, coverage, macros, gatesim (24 runs with BIST), power, mutants, ir, lvs, rtl, exceptions,
+constrained, sdc, routing, drc, goals and faults. ``record`` wrote the top's 20 figures to
+runs/signoff.csv.
+
+The project's own checks on the same databases (the third slice build and the sixth strip):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``make clock-skew``
+     - FAIL: 212.7 ps at SS (552.3 to 765.0 ps: the top's SRAMs 552.3 to 579.3, the top's
+       registers 645.1 to 765.0, the slices' registers 655.0 to 752.7), 145.2 ps at FF (fourth
+       strip: 251.1 and 199.5 ps)
+   * - ``make flat-timing``
+     - FAIL: func SS setup -118.1 ps (fill_beat0 into ``u_slice1``'s store data input: a top
+       INVx2 drives 55 fF toward the slice, 303 ps of slew into the slice's input delay cell,
+       which then takes 499 ps), hold -47.6 ps; func FF hold -63.6 ps, -12.3 ps inside
+       ``u_slice0``; shift mode the same hold
+   * - ``make layout-check``
+     - FAIL on the slice's utilization (58.3%); channels 8.172 and 8.028 um; SLVT 13.4% of the
+       strip's 135,102 cells
+   * - ``make scan-sim-top``
+     - PASS: 41 chains, 28,282 flops, 4,620 shifts
+   * - ``make xprop-sim``
+     - PASS: control outputs known in every cycle after reset (2,862 cycles, both resets)
