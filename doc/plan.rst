@@ -444,9 +444,11 @@ wires follow the routed ones poorly (runs/top_clock.rst), so after global routin
 balanced again on the global route's parasitics: pads are added in front of early leaves and taken
 out of the chains of late ones, to the register-weighted median of the leaves' means, the
 slices' trunks are padded or shortened to the top's mean, and each SRAM clock pin is padded to
-60 ps ahead of that mean. Hold is repaired after that, with the clock nets' global-route parasitics
+30 ps ahead of that mean (midway arrivals). Hold is repaired after that, with the clock nets' global-route parasitics
 read over a placement estimate of the data nets, and the design is then routed globally from the
-start. After detailed routing, the finishing stage times the routed top on its own extraction,
+start. That route moves the clock nets' wires, so the leaves, trunks and SRAMs are balanced once
+more on it, hold is repaired again the same way with the new cells routed incrementally, and slew
+and setup are repaired last. After detailed routing, the finishing stage times the routed top on its own extraction,
 moves each slice toward the middle of the top's registers' span by swapping its trunk's cells
 between threshold flavours as far as the hold slack into the slice allows, and makes the cells of
 hold-missing paths the slower flavour where setup allows; neither needs a new route. Each slice gets a repeated trunk from the clock port along the north band to

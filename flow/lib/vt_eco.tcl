@@ -2,9 +2,9 @@
 # Runs in the flow's environment of wfb_slice or wfb_top as part of make
 # slice-final and top-final, between the fill step and the final report, on
 # 6_1_fill.odb, whose swaps flow/lib/vt_eco_apply.tcl then makes. It only
-# swaps cells for the super-low-threshold flavour of the same cell (_R or _L
-# to _SL): the flavours share footprint and pins, so the routing stays as it
-# is and no router runs.
+# swaps cells for a faster flavour of the same cell (_R or _L to _SL, hold
+# delay cells one flavour up): the flavours share footprint and pins, so the
+# routing stays as it is and no router runs.
 #
 # Why: the second slice build met timing in the flow but missed at sign-off
 # on its own extraction, by 24 ps on feedthrough bits and 20 ps on three
@@ -20,8 +20,8 @@
 # of pins over 90% of the 320 ps slew limit (288 ps) at the slow corner;
 # swap the combinational cells on paths with less than 10 ps of setup slack
 # at the slow corner; then undo swaps on any path that now misses hold at
-# the fast corner. Flops, clock gates, hold delay cells and clock tree cells
-# keep their flavour.
+# the fast corner. Flops, clock gates and clock tree cells keep their
+# flavour.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
@@ -60,21 +60,26 @@ proc eco_summary {label} {
 }
 
 # The faster flavour's master, or "" when there is none or the cell must keep
-# its own.
+# its own. A hold delay cell of the _R flavour goes to _L only, so that it
+# keeps most of the delay that it was put in for.
 proc faster_master {inst} {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
         return ""
     }
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} $name]} {
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
         return ""
+    }
+    set next SL
+    if {[string match HB* $name] && $flavour eq "R"} {
+        set next L
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
             return ""
         }
     }
-    set faster [[ord::get_db] findMaster "${stem}SL"]
+    set faster [[ord::get_db] findMaster "${stem}$next"]
     if {$faster eq "NULL"} {
         return ""
     }
@@ -189,7 +194,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endp
     }
 }
 puts "ECO: $undone swaps undone on paths that missed hold"
-puts "ECO: [array size ::eco_swapped] cells swapped to the _SL flavour in all"
+puts "ECO: [array size ::eco_swapped] cells swapped to a faster flavour in all"
 eco_summary "after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

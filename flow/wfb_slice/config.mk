@@ -47,10 +47,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
 export TNS_END_PERCENT = 100
-# Slew repair aims 20% under the limit: the routed slice had 23 pins over
-# 0.32 ns that the flow's repair had passed, the staging FIFO's entry gate
-# enables worst at 0.373 ns.
-export SLEW_MARGIN = 20
+# Slew repair aims 30% under the limit. The routed slice had 23 pins over
+# 0.32 ns that the flow's repair had passed (worst 0.373 ns), and with a 20%
+# margin the third and fourth builds still had 9 and 36 at sign-off (worst
+# 0.361 and 0.359 ns).
+export SLEW_MARGIN = 30
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(SLICE_FLOW)/clock.tcl

@@ -12,11 +12,16 @@ puts "Scan: chains stitched by location"
 # SPINE FEEDTHROUGH
 # The feedthrough is a bare wire from port to port in the netlist, which the
 # port buffering passes over. Each bit gets a buffer beside its input pin, one
-# beside its output pin and one half way, so both ports see a cell and no wire
-# of the bit is longer than about 74 um: with the entry and exit buffers alone,
-# the second build's fill bits took 146 ps over one 134 um wire and missed the
-# feedthrough's 200 ps by 24 ps (func SS). A middle buffer that would fall on
-# a store goes to the nearer side of it, into the channel.
+# beside its output pin and two between them at a third and two thirds of the
+# way, so no wire of the bit is much longer than 50 um. A repeater that would
+# fall on a store goes to the nearer side of it, into the channel. A net
+# must not share its name with a cell, which the netlist readers refuse.
+#   - With the entry and exit buffers alone, the second build's fill bits took
+#     146 ps over one 134 um wire and missed the feedthrough's 200 ps by 24 ps
+#     (func SS).
+#   - With one repeater half way, the third build's bits whose repeater moved
+#     off a store had halves of 86 and 60 um, which took 94 and 61 ps, and
+#     missed by 30 ps.
 proc pin_location {port} {
     set box [[lindex [$port getBPins] 0] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -57,33 +62,28 @@ proc buffer_feedthrough {block input_name output_name} {
         return 0
     }
     set stem [regsub -all {\W} $input_name _]
-    set through [odb::dbNet_create $block "${stem}_through"]
-    set half [odb::dbNet_create $block "${stem}_half"]
     set far [odb::dbNet_create $block "${stem}_out"]
     $output disconnect
     $output connect $far
 
     lassign [pin_location $input] x0 y0
     lassign [pin_location $output] x1 y1
-    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set stops [list \
+        entry [near_core [list $x0 $y0]] \
+        first [near_core [clear_of_macros $block [list [expr {$x0 + ($x1 - $x0) / 3}] [expr {$y0 + ($y1 - $y0) / 3}]]]] \
+        second [near_core [clear_of_macros $block [list [expr {$x0 + 2 * ($x1 - $x0) / 3}] [expr {$y0 + 2 * ($y1 - $y0) / 3}]]]] \
+        exit [near_core [list $x1 $y1]]]
 
-    set entry [odb::dbInst_create $block $master "${stem}_entry"]
-    [$entry findITerm A] connect $net
-    [$entry findITerm Y] connect $through
-    $entry setLocation {*}[near_core [pin_location $input]]
-    $entry setPlacementStatus PLACED
-
-    set middle [odb::dbInst_create $block $master "${stem}_middle"]
-    [$middle findITerm A] connect $through
-    [$middle findITerm Y] connect $half
-    $middle setLocation {*}[near_core [clear_of_macros $block $centre]]
-    $middle setPlacementStatus PLACED
-
-    set exit [odb::dbInst_create $block $master "${stem}_exit"]
-    [$exit findITerm A] connect $half
-    [$exit findITerm Y] connect $far
-    $exit setLocation {*}[near_core [pin_location $output]]
-    $exit setPlacementStatus PLACED
+    set from $net
+    foreach {name location} $stops {
+        set to [expr {$name eq "exit" ? $far : [odb::dbNet_create $block "${stem}_after_$name"]}]
+        set buffer [odb::dbInst_create $block $master "${stem}_$name"]
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $to
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set from $to
+    }
     return 1
 }
 

@@ -38,8 +38,21 @@ unset -nocomplain ::env(SLEW_MARGIN)
 #     +0.9 ps on that model. Routing its 2,449 new cells incrementally had not
 #     ended after 45 minutes, where a global route from the start takes about
 #     20.
-# Setup is repaired once more on the new global route, and the delay cells,
-# slew repair and the second hold pass are as in delay_cells.tcl.
+# The delay cells, slew repair and the second hold pass are as in
+# delay_cells.tcl.
+#
+# AFTER THE SECOND GLOBAL ROUTE
+# The global route from the start routes the clock nets again. On the sixth
+# strip it spread the top's registers from about 70 to 110 ps at SS, put the
+# SRAM clock pins 93 to 120 ps before the registers' mean and left 307 pins
+# over the slew limit, since no slew repair followed it (hold -58.4 ps on the
+# global route, -47.6 ps at SS and -63.6 ps at FF at sign-off, 303 slew
+# pins). So the leaves are balanced once more, the slices' trunks and the
+# SRAMs aligned again, hold repaired on the same model as before with the new
+# cells routed incrementally, and slew and setup repaired last. The
+# incremental route keeps the clock routes, and is held to a few overflow
+# iterations, since the overflow iterations are what made an incremental
+# route of the first hold repair's 2,449 cells slow.
 source [file join [file dirname [info script]] delay_cells.tcl]
 rename repair_timing_helper wfb_flow_repair_timing_helper
 rename repair_design_helper wfb_flow_repair_design_helper
@@ -131,8 +144,27 @@ proc repair_timing_helper {args} {
     do_global_route ""
     reestimate_global_route
     report_slacks "after the second global route"
+
+    balance_on_global_route 2
+    report_slacks "after the clock balance on the second global route"
+
+    set clock_files [write_clock_spef $::env(OBJECTS_DIR)/grt2_hold]
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach {corner path} $clock_files {
+        read_spef -corner $corner $path
+    }
+    repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper \
+        -max_buffer_percent 40 {*}$args
+    report_slacks "after the second hold repair, clock nets on the global route"
+    detailed_placement
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion
+    reestimate_global_route
+    report_slacks "after the second hold repair, global route"
+
+    wfb_flow_repair_design_helper
     wfb_flow_repair_timing_helper -setup {*}$args
-    report_slacks "after setup repair on the second global route"
+    report_slacks "after slew and setup repair on the second global route"
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
 }
@@ -156,20 +188,81 @@ proc reestimate_global_route {} {
 }
 source [file join [file dirname [info script]] .. lib clock_tree.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
-proc repair_design_helper {} {
+# SLICE TRUNKS AND SRAM CLOCKS
+# The balance procedures read the late arrival at a pin, while the sign-off's
+# mean and the slices' insertion delay are midway between early and late (5%
+# derate each way). Comparing the two placed each slice about 18 ps early and
+# the SRAMs about 40 ps earlier than their lead on the sixth strip. The
+# targets here are the late figures, and the midway ones are scaled by the
+# top registers' ratio of midway to late mean.
+#
+# The SRAMs' lead was 60 ps. At sign-off the staging SRAMs' read data missed
+# hold into lsu_spill_data with the SRAMs 93 to 120 ps ahead (-47.6 ps at SS),
+# and their clock-to-output of about 196 ps leaves that path's setup slack
+# large, so the lead is now 30 ps, which keeps some room for hold at the SRAM
+# inputs.
+#
+# The alignment names its pads by slice or SRAM, so a second alignment's
+# pads take its number into their names. The seventh strip's first run of
+# this stage stopped on a name already in use (invalid command name "NULL").
+rename insert_chain insert_named_chain
+proc insert_chain {net count master_name location {stem chain} {loads {}}} {
+    if {[[ord::get_db_block] findInst ${stem}_0] ne "NULL"} {
+        append stem _$::wfb_alignment
+    }
+    insert_named_chain $net $count $master_name $location $stem $loads
+}
+
+proc align_trunks_and_macros {root step pad_master} {
+    incr ::wfb_alignment
+    set handle [open $::env(SLICE_ABSTRACT)/wfb_slice_slow.insertion]
+    set insertion [string trim [read $handle]]
+    close $handle
+    set midway [mean_clock_arrival clk slow]
+    lassign [clock_spread $root] count lowest late highest
+    set scale [expr {$midway / $late}]
+    puts [format "Clock: top registers' mean %.1f ps midway, %.1f ps late" $midway $late]
+    global_route -start_incremental
+    align_slice_trunks $late [expr {$insertion / $scale}] $step $pad_master
+    realign_macros $late [expr {30.0 / $scale}] $step $pad_master
+    detailed_placement
+    global_route -end_incremental
+    reestimate_global_route
+
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_macro_\d+$} [$inst getName]]} {
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    puts [format "Clock: %s/clk at %.1f ps late after realignment" [[$iterm getInst] getName] [iterm_arrival $iterm]]
+                }
+            }
+        }
+    }
+    lassign [clock_spread $root] count lowest late highest
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "wfb_slice"} {
+            puts [format "Clock: %s registers at %.1f ps late after the trunks, top registers' mean %.1f ps late" [$inst getName] \
+                [expr {[iterm_arrival [$inst findITerm clk]] + $insertion / $scale}] $late]
+        }
+    }
+}
+
+# Leaves to their register-weighted median, then the trunks and SRAMs.
+proc balance_on_global_route {rounds} {
     set block [ord::get_db_block]
     set root [[$block findBTerm clk] getNet]
     set pad_master BUFx4_ASAP7_75t_L
     set ::clock_tree_built 1
     read_sdc $::env(WFB_TOP_SDC)
-    estimate_parasitics -global_routing
+    reestimate_global_route
     lassign [clock_spread $root] count lowest mean highest
     puts [format "Clock: on global-route parasitics, %d registers %.1f to %.1f ps, mean %.1f ps" \
         $count $lowest $highest $mean]
     report_clock_leaves $root 5
     set step [chain_pad_step]
     set target [median_leaf_mean $root]
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= $rounds} {incr round} {
         global_route -start_incremental
         lassign [rebalance_leaves $root $target $step $pad_master] added removed
         detailed_placement
@@ -180,33 +273,12 @@ proc repair_design_helper {} {
             $round $target $step $added $removed $count $lowest $highest $mean]
     }
     report_clock_leaves $root 5
-
-    set handle [open $::env(SLICE_ABSTRACT)/wfb_slice_slow.insertion]
-    set insertion [string trim [read $handle]]
-    close $handle
-    global_route -start_incremental
-    set top_mean [mean_clock_arrival clk slow]
-    align_slice_trunks $top_mean $insertion $step $pad_master
-    realign_macros $top_mean 60.0 $step $pad_master
-    detailed_placement
-    global_route -end_incremental
-    reestimate_global_route
-    foreach inst [$block getInsts] {
-        if {[regexp {^clkbuf_macro_\d+$} [$inst getName]]} {
-            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-                if {[$iterm getIoType] eq "INPUT"} {
-                    puts [format "Clock: %s/clk at %.1f ps after realignment" [[$iterm getInst] getName] [iterm_arrival $iterm]]
-                }
-            }
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "wfb_slice"} {
-            puts [format "Clock: %s registers at %.1f ps after the trunks, top registers' mean %.1f ps" [$inst getName] \
-                [expr {[iterm_arrival [$inst findITerm clk]] + $insertion}] [mean_clock_arrival clk slow]]
-        }
-    }
+    align_trunks_and_macros $root $step $pad_master
     read_sdc $::env(WFB_TOP_SDC)
     reestimate_global_route
+}
+
+proc repair_design_helper {} {
+    balance_on_global_route 3
     wfb_flow_repair_design_helper
 }
