@@ -200,3 +200,21 @@ routing is run. Records of each run are beside this table.
      - 0 router violations after 7 iterations
      - 0
      - 40,665 cells at the top
+   * - slice_signoff, fourth build (four feedthrough buffers a bit, hold delay cells in the ECO)
+     - wfb_slice
+     - routed, GDS, sign-off stopped on net names that the netlist readers refuse
+     - -0.0 on the ECO's extraction; +1.3 at sign-off with 1,632 feedthrough nets unannotated
+     - not read
+     - +2.3 at sign-off
+     - 0 router violations after 6 iterations
+     - 0
+     - 24,745 cells, utilization 58.8%
+   * - top_route, seventh strip (second balance, hold and slew repair after the last global route)
+     - wfb_top
+     - routed, GDS, sign-off
+     - +0.6 at global route; -45.5 at sign-off (5 endpoints)
+     - -80.8 at sign-off
+     - -30.3 at global route; -37.9 (FF, 20 endpoints) at sign-off, met at SS
+     - 0 router violations after 14 iterations
+     - 0
+     - 41,695 cells at the top

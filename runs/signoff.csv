@@ -25,16 +25,16 @@ wfb_top,bench_power_to_ns,5050
 wfb_top,bench_read_latency_cycles,7
 wfb_top,bench_ring_records_per_kcycle,1000
 wfb_top,bench_virus_records_per_kcycle,680
-wfb_top,cell_area_um2,5297.18
+wfb_top,cell_area_um2,5407.2
 wfb_top,core_area_um2,78959.3
 wfb_top,die_area_um2,79393.2
 wfb_top,excepted_endpoints,316
 wfb_top,exceptions,14
-wfb_top,hold_slack_ns,-0.063626
+wfb_top,hold_slack_ns,-0.037941
 wfb_top,max_delays_ns,1
 wfb_top,period_ns,1
-wfb_top,power_mw,100.188
-wfb_top,setup_slack_ns,-0.014057
+wfb_top,power_mw,100.139
+wfb_top,setup_slack_ns,-0.045547
 wfb_top,synth_cells,28201
 wfb_top,timed_endpoints,33966
-wfb_top,wire_length_um,741464
+wfb_top,wire_length_um,738418

@@ -199,3 +199,50 @@ at SS, 217.7 ps at TT and 173.6 ps at FF.
 Next for the slice: two repeaters a bit in the store band, placed in the logic rows, or a
 feedthrough budget moved from the top's side; a hold fix at the store inputs that uses a faster
 delay cell or an earlier store clock instead of the slow HB4 cell.
+
+Fourth slice build (stopped at sign-off)
+----------------------------------------
+
+Built with ``make slice-gds`` in a copy of the checkout, with two changes against the third build:
+
+* every feedthrough bit gets repeaters at a third and two thirds of the way between its entry and
+  exit buffers, each moved off a store into the channel as before (flow/wfb_slice/place.tcl), so
+  no wire of a bit is much longer than 50 um;
+* the threshold-swap ECO may take a hold delay cell one flavour faster (``_R`` to ``_L``, ``_L`` to
+  ``_SL``) on a path that misses setup or a pin over 90% of the slew limit, and undoes the swap
+  where hold then misses (flow/lib/vt_eco.tcl).
+
+Placement took 552 s, the tree 259 s, global routing 2,488 s and detailed routing 4,428 s (12,893
+violations after the first iteration, then 2,379, 1,894, 152, 1 and 0); the last two stages
+shared the machine with the top's global routing. The ECO's lines on its own extraction::
+
+    ECO before: setup -17.4 ps, hold 2.0 ps, 27 drivers over the slew limit
+    ECO: 44 slew drivers swapped
+    ECO: setup round 1 swapped 77 cells
+    ECO: 0 swaps undone on paths that missed hold
+    ECO: 121 cells swapped to a faster flavour in all
+    ECO after: setup -0.0 ps, hold 2.0 ps, 10 drivers over the slew limit
+
+``signoff run signoff/wfb_slice.toml --record`` on it::
+
+    ERROR rtl          0 of 1 items passed, 9 s
+            error run: yosys exited with 1: .../layout/final.v:57848: ERROR: Cannot add cell
+            `\feed_fill_in_0__entry' because a signal with the same name was already created ...
+    FAIL  parasitics   0 of 3 items passed, 161 s
+            fail SS: 1632 of 25485 loaded nets have no or partial parasitics (unrouted or open?):
+            feed_fill_in_11__second, feed_spill_in_13__entry, ...
+    OPEN  electrical   7 of 13 items passed, 162 s
+            fail slew/func/SS: 36 pins over; worst _20252_/A 0.3588 ns (at most 0.32), ...
+    SIGNOFF FAIL wfb_slice (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, power, ir, parasitics, slack; open: electrical
+
+The new repeaters' output nets took the names of the cells that drive them (544 bits times three
+nets, the 1,632 above). The database allows that, but a Verilog netlist does not, so every check
+that reads the netlist stopped, and the parasitics of those nets could not be joined to them. The
+nets are now named apart from the cells (``feed_fill_in_0__after_entry``). The figures that the
+run did give: setup +1.3 ps and hold +2.3 ps (runs/signoff.csv, with the 1,632 feedthrough nets
+unannotated, so the feedthrough's own figure is optimistic), 24,745 cells, utilization 58.8%,
+register skew 64.2 ps, and 36 pins over the slew limit at SS, worst 0.359 ns (9 on the third
+build). The slew repair margin of the placement and tree stages goes from 20% to 30% for the next
+build. The abstract of this build gave an insertion delay of 298.1 ps at SS, 219.8 ps at TT and
+175.1 ps at FF; it was not used at the top.

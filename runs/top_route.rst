@@ -464,3 +464,106 @@ endpoints missing hold, 3,745.9 to 3,735.5 ps of hold TNS): its cells are few on
 miss. The final report (6_report, 40,665 cells at the top): setup -14.3 ps (TNS -26.8 ps, two
 endpoints), hold -63.7 ps (TNS -3,735.5 ps, 210 endpoints), the worst a scan shift path between
 ``capture_beat1`` neighbours at FF.
+
+Seventh strip run
+-----------------
+
+Run: ``make top-gds`` from the sixth strip's tree stage (unchanged), on the third slice build, with
+the global-route stage changed after the sixth strip's records (flow/wfb_top/route.tcl):
+
+* the slices' trunks and the SRAM clock pins are aligned on late arrivals against the late mean of
+  the top's registers, with the midway figures (the slices' insertion delay and the SRAMs' lead)
+  scaled by the top's ratio of midway to late mean, so that the derates no longer place the slices
+  about 18 ps and the SRAMs about 40 ps early; the SRAMs' lead is now 30 ps (midway), since at
+  sign-off the staging SRAMs' read data missed hold with the SRAMs 93 to 120 ps ahead and the
+  SRAM read paths have large setup slack;
+* after the second global route, which routes the clock nets again: two more rounds of leaf
+  balance, the trunks and SRAMs aligned again, a second hold repair on the same model as the first
+  with its cells routed incrementally (at most 5 overflow iterations), and then slew and setup
+  repair on that route. The sixth strip's global-route database read again showed 307 pins over
+  the slew limit there, since no slew repair had followed its second global route.
+
+The finishing stage's threshold-swap ECO also takes hold delay cells one flavour faster where
+setup or slew need it and hold allows (flow/lib/vt_eco.tcl).
+
+The first try stopped after 67 minutes, at the second alignment::
+
+    Clock: u_slice0 registers at 716.8 ps against 718.1 ps, trunk pads +0
+    Error: global_route.tcl, 121 invalid command name "NULL"
+
+The alignment names its pads by slice and SRAM, and the second alignment's first new pad
+(``u_slice1``, one pad) took a name that the first one had used, so the database returned no
+instance. The second alignment's pads now carry its number in their names. Up to that point the
+run had read::
+
+    Slack after hold repair, same model: hold 10.0 ps, setup -151.1 ps
+    Slack after the second global route: hold -43.0 ps, setup -172.2 ps
+    Clock: on global-route parasitics, 6031 registers 678.6 to 814.7 ps, mean 720.0 ps
+    Clock: rebalancing round 1 to 718.9 ps in steps of 33.5 ps added 107 and removed 126 pads; 6031 registers 688.3 to 788.7 ps, mean 718.5 ps
+    Clock: rebalancing round 2 to 718.9 ps in steps of 33.5 ps added 13 and removed 8 pads; 6031 registers 649.9 to 753.5 ps, mean 718.1 ps
+
+So the second global route moved the registers' late arrivals from 709.6 to 779.5 ps (after the
+first balance) to 678.6 to 814.7 ps, and the two rounds brought them to 649.9 to 753.5 ps: the
+second round took pads off a branch above the five split leaves of one fill gate, which moved
+them from 801 to 815 ps to 650 to 673 ps. A pad is worth 33.5 ps there, so a round cannot place a
+leaf closer than about half that to the target.
+
+The second try (the same stage with the names fixed) ran to the end in 5,273 s. After the first
+global route everything read as in the sixth strip, except that the SRAMs, now aimed 30 ps
+(midway) ahead on late arrivals, took two or three pads each (late arrivals 684 to 696 ps against
+the registers' late mean of 727.8 ps). After the second global route::
+
+    Slack after the second global route: hold -43.0 ps, setup -172.2 ps
+    Clock: rebalancing round 2 to 718.9 ps in steps of 33.5 ps added 13 and removed 8 pads; 6031 registers 649.9 to 753.5 ps, mean 718.1 ps
+    Clock: u_desc_ram.u_ram/clk at 697.6 ps against 686.2 ps, pads +0
+    Clock: u_spill_engine.u_stage_high.u_macro/clk at 680.2 ps against 686.2 ps, pads +0
+    Clock: u_spill_engine.u_stage_low.u_macro/clk at 698.1 ps against 686.2 ps, pads +0
+    Clock: u_slice1 registers at 722.7 ps late after the trunks, top registers' mean 718.2 ps late
+    Slack after the clock balance on the second global route: hold -60.7 ps, setup -173.2 ps
+    Slack after the second hold repair, clock nets on the global route: hold 10.1 ps, setup -172.3 ps
+    Slack after the second hold repair, global route: hold -30.3 ps, setup -216.2 ps
+    Slack after slew and setup repair on the second global route: hold -30.3 ps, setup 0.6 ps
+
+The second hold repair started from 1,161 endpoints on its model and ended at +10.1 ps with 50
+delay cells and 46 resized cells; the incremental route of those cells took seconds. The slew
+repair that followed found 151 violations and inserted 61 buffers, and the last setup repair
+took 967 endpoints to +0.6 ps (sixth strip at the same point: setup -31.5 ps, hold -58.4 ps, no
+slew repair).
+
+The global-route database read again in a scratch session: 65 endpoints miss hold, worst
+-30.3 ps, in two classes, scan shift into ``fill_meta`` (-30.3 ps) and the SRAMs' data inputs
+(``u_desc_ram`` ``wd_in[32]`` -19.5 ps, 20 of ``u_stage_high``'s ``wd_in`` at -8 to -19 ps), which
+the 30 ps lead leaves short of the SRAMs' 50 ps hold where the hold repair's placement estimate of
+the data nets read more delay than the route gives. The top's registers by the sign-off's measure
+(midway): 633.6 to 719.8 ps at SS (86 ps; 110 ps on the sixth strip) and 379.3 to 473.6 ps at
+FF (94 ps), the FF arrivals following SS at a slope of 0.86 with a residual of 5.8 ps (sd).
+
+Detailed routing (5,943 s on 12 threads, with the slice's fifth build routing beside it at a lower
+priority) converged at its 14th iteration: 22,014, 5,296, 4,416, 367, 54, 9, 9, 6, 6, 6, 2, 2, 5
+and 0 violations (sixth strip: 0 at the 7th).
+
+Finishing (931 s), on the routed extraction (midway arrivals)::
+
+    Clock before the trim at slow: top registers 614.0 to 708.6 ps, mean 651.4 ps; slice register means u_slice0 654.4, u_slice1 658.7, u_slice2 634.7, u_slice3 637.6
+    Clock before the trim at fast: top registers 366.9 to 469.4 ps, mean 394.4 ps; slice register means u_slice0 396.5, u_slice1 392.1, u_slice2 378.6, u_slice3 386.2
+    Clock trim: target 661.3 ps at the slow corner, worst hold -38.3 ps, hold TNS -233.5 ps
+    Clock after the trim at slow: top registers 614.0 to 708.6 ps, mean 651.4 ps; slice register means u_slice0 662.3, u_slice1 658.7, u_slice2 658.0, u_slice3 661.0
+    Hold by flavour: round 3, 20 paths, 0 cells made slower; worst hold -38.3 ps, hold TNS -219.9 ps, worst setup -153.1 ps
+    ECO before: setup -153.1 ps, hold -38.3 ps, 435 drivers over the slew limit
+    ECO: 1103 cells swapped to a faster flavour in all
+    ECO after: setup -45.4 ps, hold -37.9 ps, 216 drivers over the slew limit
+
+Against the sixth strip: the top's registers span 94.6 ps at SS (120 ps), the slices needed 0 to
+3 trunk swaps to reach the middle of that span (8 to 10), and hold TNS on the extraction is
+-233.5 ps (-3,745.9 ps). Two things got worse from the global route to the extraction:
+
+* setup, from +0.6 ps to -153.1 ps before the ECO and -44.7 ps in the final report (5 endpoints,
+  TNS -77.5 ps). The worst is ``lsu_fill_data[408]`` into ``fill_beat_data[408]``: the port drives
+  42.4 fF to a hold delay cell (``hold18179``, HB4xp67, 216 ps) that the repair placed away from
+  the pin, ahead of the port's input buffer, so the port net arrives with 295 ps of slew;
+* slew, 143 pins over the limit in the final report, the worst on the clock nets of the split
+  leaves whose pads the second round of the second balance took out (``clkbuf_split_2/A``,
+  394 ps), and on new buffers of the global-route repair.
+
+The final report (6_report): 41,695 cells at the top without fill; setup -44.7 ps; 36 hold
+violations, the worst -32.2 ps (scan shift into ``fill_meta[24]``).

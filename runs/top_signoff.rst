@@ -223,3 +223,63 @@ The project's own checks on the same databases (the third slice build and the si
      - PASS: 41 chains, 28,282 flops, 4,620 shifts
    * - ``make xprop-sim``
      - PASS: control outputs known in every cycle after reset (2,862 cycles, both resets)
+
+Seventh strip run
+-----------------
+
+``signoff run signoff/wfb_top.toml --record`` on the seventh strip (runs/top_route.rst, "Seventh
+strip run": the sixth strip's tree stage, global and detailed routing and finishing with this
+commit's top flow, on the third slice build), 42 minutes::
+
+    FAIL  clocks       16 of 17 items passed, 1958 s
+            fail pending/*: nothing fails under the pending row wfb_top:clocks: remove the row
+
+Every clock item passes, port skew included, so the run failed only on that stale row, which is
+now removed; slack, electrical and levels are open. Against the sixth strip, with the tool's
+lines:
+
+* ``slack``: hold at SS passes (it missed by 47.6 ps on the staging SRAMs' read data), hold at FF
+  is -37.9 ps on 20 endpoints (-63.6 ps on 59), and setup is worse::
+
+      fail setup/func/SS: -0.045547 ns (at least 0), lsu_fill_data[408] to u_spill_engine.fill_beat_data[408]$_DFF_P_/D; 5 of 15128 endpoints miss, by 0.08078 ns in all
+      fail hold/func/TT: -0.004002 ns (at least 0), u_spill_engine.fill_meta[108]$_DFF_P_/QN to u_spill_engine.fill_meta[24]$_DFF_P_/SI; 2 of 15128 endpoints miss, by 0.005615 ns in all
+      fail hold/func/FF: -0.037941 ns (at least 0), u_spill_engine.fill_meta[108]$_DFF_P_/QN to u_spill_engine.fill_meta[24]$_DFF_P_/SI; 20 of 15128 endpoints miss, by 0.2195 ns in all
+
+  The setup misses are fill data inputs whose port drives a hold delay cell placed away from the
+  pin (42.4 fF and 295 ps of slew at the cell on ``lsu_fill_data[408]``). The hold misses are
+  scan shift between ``fill_meta`` neighbours; their leaves are the earliest of the top's
+  registers (614 ps at SS).
+* ``electrical``: 143 pins over the slew limit at SS, 101 at TT and 133 at FF (303, 201 and 245),
+  worst ``clkbuf_split_2/A`` at 0.394 ns at SS and ``_45782_/A`` at 0.404 ns at FF. The first is
+  the net that feeds the split leaf buffers of one fill gate, which lost its pads in the second
+  round of the last balance; the others are buffers that the global-route repair added.
+* ``levels`` stays open, since the slice's own run is open.
+* ``ir``: VDD 1.570%, VSS 1.761% of 0.7 V (limit 1.9%, scripts/ir_map.py on this run's report,
+  runs/img/wfb_top_ir_virus.png redrawn); ``routing``, ``drc`` and ``lvs`` pass.
+
+The project's own checks on the same databases (the third slice build and the seventh strip):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``make clock-skew``
+     - FAIL: 102.3 ps at SS (611.4 to 713.8 ps: the top's SRAMs 611.4 to 633.2, the top's
+       registers 614.0 to 708.6, the slices' registers 645.2 to 713.8), 102.5 ps at FF (sixth
+       strip: 212.7 and 145.2 ps)
+   * - ``make flat-timing``
+     - FAIL: func SS setup -87.3 ps (inside ``u_slice2``, a store data input with the top's drive),
+       -67.5 ps at the top, hold met at SS (+8.7 ps); func FF hold -37.9 ps, -1.8 ps inside
+       ``u_slice0``; shift mode the same hold
+   * - ``make layout-check``
+     - FAIL on the slice's utilization (58.3%); channels 8.172 and 8.028 um; SLVT 13.3% of the
+       strip's 136,132 cells
+   * - ``make scan-sim-top``
+     - PASS: 41 chains, 28,282 flops, 4,620 shifts
+   * - ``make xprop-sim``
+     - PASS: control outputs known in every cycle after reset (2,862 cycles, both resets)
+
+The next steps are a hold and slew repair on the routed database, a balance pad finer than 33 ps,
+and keeping the hold repair's delay cells beside the ports that they serve.

@@ -25,31 +25,37 @@ Both levels are **not signed off**. Figures below come from these runs:
 * slice: `signoff run signoff/wfb_slice.toml --record` (`SIGNOFF OPEN`: 26 checks pass; slack and
   electrical open) on the third slice build, built at commit `024940b` and finished at commit
   `a550964` (runs/slice_signoff.rst, "Third slice build");
-* top: `signoff run signoff/wfb_top.toml --record` (`SIGNOFF OPEN`: 26 checks pass; slack,
-  clocks, electrical and levels open, each on the pending list) on the sixth strip, built at commit
-  `2d0cb39` (tree, global and detailed routing) and finished at commit `c253bc1`, on the third
-  slice build (runs/top_route.rst and runs/top_signoff.rst, "Sixth strip run");
+* top: `signoff run signoff/wfb_top.toml --record` on the seventh strip, built with this commit's
+  top flow from the sixth strip's tree stage (commit `2d0cb39`), on the third slice build
+  (runs/top_route.rst and runs/top_signoff.rst, "Seventh strip run"). It ended `SIGNOFF FAIL`
+  only because the clocks check, which now passes every item, still had its pending row; slack,
+  electrical and levels are open;
 * own checks across the hierarchy (`make flat-timing clock-skew layout-check scan-sim-top
-  scan-sim-slice xprop-sim`) on those two databases.
+  xprop-sim`) on those two databases.
 
-The sixth strip was built with this commit's flow: repeaters on long clock tree nets, hold repair
-after global routing with the clock nets' global-route parasitics, the SRAM clocks realigned and
-the slices' trunks trimmed by threshold flavour on the routed extraction (runs/top_route.rst,
-"Sixth strip run"). Against the fourth strip its setup went from -423.5 to -14.1 ps and the skew
-across the strip from 251.1 to 212.7 ps at SS; hold is worse (-47.6 ps at SS on 153 endpoints,
--63.6 ps at FF, against -32.8 ps on 25). Detailed routing converged at its 7th iteration.
+The seventh strip balances the clock once more after the last global route, aligns the slices'
+trunks and the SRAM clocks on a common measure, repairs hold a second time and slew after that
+route (runs/top_route.rst, "Seventh strip run"). Against the sixth strip the skew across the strip
+went from 212.7 to 102.3 ps at SS and from 145.2 to 102.5 ps at FF, hold from -47.6 ps (SS) and
+-63.6 ps (FF) to met at SS and -37.9 ps at FF on 20 endpoints, and port skew now passes; setup is
+worse (-45.5 ps against -14.1 ps) and 143 pins miss the slew limit (303).
+
+This commit's slice flow (four feedthrough buffers a bit, a 30% slew margin before global routing,
+hold delay cells in the threshold-swap ECO) has not completed a build: the fourth build stopped at
+sign-off on net names that the netlist readers refuse, since fixed, and the fifth was in detailed
+routing when the session's runs ended (runs/slice_signoff.rst).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | ring records per 1,000 cycles, saturated | at least 1,000 | 1,000 | bench `test=workload` |
 | record read latency | at most 8 cycles | 7 | bench `test=latency` |
 | BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim, 24 runs each) | top and slice sign-off |
-| setup, both modes, SS | met | slice -30.3 ps (fill feedthrough); top -14.1 ps (two launch queue clock gate enables); flat across the strip -118.1 ps (fill data into `u_slice1`'s store through a top inverter driving 55 fF) | sign-off, `make flat-timing` |
-| hold, both modes, FF | met | slice +2.6 ps; top -63.6 ps at FF (scan shift between neighbours on different gates' leaves, 59 endpoints), -47.6 ps at SS (staging SRAM read data, 153 endpoints); flat -63.6 ps at FF | sign-off, `make flat-timing` |
+| setup, both modes, SS | met | slice -30.3 ps (fill feedthrough); top -45.5 ps (a fill data input behind a hold delay cell placed away from its port, 5 endpoints); flat across the strip -87.3 ps (a store data input in `u_slice2` with the top's drive) | sign-off, `make flat-timing` |
+| hold, both modes, FF | met | slice +2.6 ps; top -37.9 ps at FF (scan shift into `fill_meta[24]`, 20 endpoints), -4.0 ps at TT, met at SS; flat -37.9 ps at FF | sign-off, `make flat-timing` |
 | slice utilization | 52% | 58.3% | `make layout-check` |
 | channels between partitions | at most 10 um | 8.17 and 8.03 um | `make layout-check` |
-| SLVT share of cells | at most 35% | 13.4% of the strip's 135,102 cells | `make layout-check` |
-| skew in the `clk` domain | at most 100 ps | 212.7 ps at SS across the strip (552.3 to 765.0 ps, the top's SRAMs earliest; registers alone 645.1 to 765.0 ps), 145.2 ps at FF | `make clock-skew` |
+| SLVT share of cells | at most 35% | 13.3% of the strip's 136,132 cells | `make layout-check` |
+| skew in the `clk` domain | at most 100 ps | 102.3 ps at SS across the strip (611.4 to 713.8 ps, a staging SRAM earliest; the top's registers 614.0 to 708.6 ps), 102.5 ps at FF | `make clock-skew` |
 | static IR drop at 1.25 times virus power | 3% per rail (1.9% top, 0.5% slice) | top 1.57% VDD, 1.76% VSS; slice 0.43% | sign-off `ir` |
 | scan shift through every chain | every chain shifts | top 41 chains, 28,282 flops, pass; slice 8 chains, 5,545 flops, pass | `make scan-sim-top scan-sim-slice` |
 | control outputs known after reset | no X | pass, both resets | `make xprop-sim` |
@@ -57,15 +63,17 @@ across the strip from 251.1 to 212.7 ps at SS; hold is worse (-47.6 ps at SS on 
 
 The top's run passes lock, placement, size, grid, design, structure, crossings, equiv,
 parasitics, bench, corners, coverage, macros, gatesim, power, mutants, ir, lvs, rtl, exceptions,
-constrained, sdc, routing, drc, goals and faults; slack, clocks, electrical and levels are open.
-The slice's run passes 26 checks with slack and electrical open. No level is signed off.
+constrained, sdc, routing, drc, goals and faults, and every item of clocks; slack, electrical and
+levels are open. The slice's run passes 26 checks with slack and electrical open. No level is
+signed off.
 
 Closed: the specification, the design review table, the Murphi models, the full-size RTL of both
 levels (frozen), the testbench and reference model, SDC by level and mode, both levels through
 routing to GDS with the slice's abstract and one timing view a corner, the clock tree plans of both
 levels with the top's leaves balanced after the tree builder and again after global routing
 (runs/top_clock.rst), hold repair after global routing on the route's clock, the slices' trunks
-trimmed by threshold flavour on the routed extraction, a comparison of the flow's clock estimates with the routed extraction
+trimmed by threshold flavour on the routed extraction, a second balance, hold and slew repair
+after the last global route, a comparison of the flow's clock estimates with the routed extraction
 (scripts/clock_estimates.tcl and .py), a
 threshold-swap ECO stage at both levels, sign-off runs of both levels with every check, the scan
 shift and four-state reset simulations of the final netlists, flat timing, skew and final-layout
@@ -74,23 +82,20 @@ and `make signoff`.
 
 Open (each in signoff/pending with its figure):
 
-* the top's clock and hold: after the last global route, which routes the clock nets again
-  around the delay cells, the top's registers span 120 ps (70 ps after the rebalance before it),
-  and the SRAM clock pins stand 93 to 120 ps before the registers' mean, so the staging SRAMs'
-  read data misses hold (-47.6 ps at SS) and the skew across the strip is 212.7 ps; scan shift
-  between neighbours on different gates' leaves misses hold at FF (-63.6 ps); port skew 67.2 ps.
-  Next: balance after the last global route (or keep the clock routes), take the SRAM lead from
-  the capture registers' late and the launch registers' early arrivals, and repair hold on the
-  routed database (a routed ECO with delay cells, tried on the fourth strip, was stopped at
-  1,049,986 router violations: flow/wfb_top/hold_eco.tcl);
-* slew at the top (303 pins at SS, worst the 136 loads of one select net of the staging SRAM
-  write data at 0.547 ns; 4 drivers over their capacitance limit), and a top inverter that drives
-  55 fF into `u_slice1` (flat setup -118.1 ps);
-* the slice's fill feedthrough (-30.3 ps: the middle repeaters of bits in the store band sit
-  beside a store, so the two halves are uneven) and one store input behind a slow hold delay cell
-  (-26.9 ps); 9 slew pins in the slice;
+* the top's hold at FF (-37.9 ps, scan shift into `fill_meta`) and setup (-45.5 ps, fill data
+  ports whose hold delay cells stand away from the pin): both need a repair on the routed
+  database, which the flow does not have yet (a routed ECO with delay cells, tried on the fourth
+  strip, was stopped at 1,049,986 router violations: flow/wfb_top/hold_eco.tcl);
+* slew at the top (143 pins at SS), worst on the net that feeds one fill gate's split leaf buffers
+  after the last balance took its pads out, and on buffers that the global-route repair added;
+* skew across the strip, 102.3 ps at SS against 100 ps: the top's own registers span 94.6 ps,
+  since a balance pad is worth about 33 ps;
+* the slice's fill feedthrough (-30.3 ps) and one store input behind a slow hold delay cell
+  (-26.9 ps), and 9 slew pins in the slice, on the third build; the fourth build's figures
+  (setup +1.3 ps with the feedthrough's parasitics missing, 36 slew pins) are in
+  runs/slice_signoff.rst;
 * the slice's utilization against 52%;
-* the slice comes out at about 24,000 routed cells and the top at about 40,700 against the plan's
+* the slice comes out at about 24,700 routed cells and the top at about 41,700 against the plan's
   estimates of 22,000 and 15,000 (runs/slice_synthesis.rst).
 
 ## Use
