@@ -246,3 +246,8 @@ register skew 64.2 ps, and 36 pins over the slew limit at SS, worst 0.359 ns (9 
 build). The slew repair margin of the placement and tree stages goes from 20% to 30% for the next
 build. The abstract of this build gave an insertion delay of 298.1 ps at SS, 219.8 ps at TT and
 175.1 ps at FF; it was not used at the top.
+
+The fifth build, with the names fixed and a 30% slew margin at placement and the tree stage, was
+stopped in detailed routing (12,373, 2,292 and 1,752 violations after its first three
+iterations). Its placement passed the floorplan check (utilization 51.7% before the tree) and the
+early sign-off run; its global route read -7.3 ps of setup (the fourth build: -6.3 ps).

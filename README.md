@@ -43,7 +43,7 @@ worse (-45.5 ps against -14.1 ps) and 143 pins miss the slew limit (303).
 This commit's slice flow (four feedthrough buffers a bit, a 30% slew margin before global routing,
 hold delay cells in the threshold-swap ECO) has not completed a build: the fourth build stopped at
 sign-off on net names that the netlist readers refuse, since fixed, and the fifth was in detailed
-routing when the session's runs ended (runs/slice_signoff.rst).
+routing when it was stopped (runs/slice_signoff.rst).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
