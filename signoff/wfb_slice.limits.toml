@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_256x34 = 1.0
+
+[[goal]]
+figure = "die_area_um2"                    # outline at 52% utilization (macros, logic and taps over the core) of the frozen RTL's routed slice: 7,240 um2 placed, core 84.24 um tall
+max = 14300

@@ -73,3 +73,7 @@ min = 1000
 [[goal]]
 figure = "bench_read_latency_cycles"       # FIGURE read_latency_cycles: worst uncontended request-to-response latency
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                    # strip outline: four slices at their 52% outline, the top region at 52%, four channels and the end margins, 98.82 um tall
+max = 88000

@@ -29,11 +29,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 147.42 x 84.24 um (2,730 sites by 312 rows), sized for 52% once the
-# tree and hold buffers are in, inside a 0.54 um ring that keeps the supply
-# straps off the pins.
-export DIE_AREA = 0 0 148.5 85.32
-export CORE_AREA = 0.54 0.54 147.96 84.78
+# Core 166.32 x 84.24 um (3,080 sites by 312 rows), inside a 0.54 um ring
+# that keeps the supply straps off the pins. The third build placed 7,240 um2
+# of stores, logic and taps, which is 52% of this core.
+export DIE_AREA = 0 0 167.4 85.32
+export CORE_AREA = 0.54 0.54 166.86 84.78
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_FLOW)/pins.tcl

@@ -24,13 +24,15 @@ set store_height [microns [$store_master getHeight]]
 set channel 14.0
 set pair_width [expr {2 * $store_width + $channel}]
 
-# Neighbouring pairs stand 2 um apart, their keep-outs touching, and the
-# width left over goes to the two ends of the row. The inner (east) end gets
-# three fifths of it, because the 1,088 inner-edge pins beside the east
-# store must turn up to M5 and M6 there, where M4 is blocked by the store.
-# With the pairs spread evenly, 2.5 um at each end, global routing kept 17
-# overflowing cells at the inner edge after 20 iterations.
-set pair_gap 2.0
+# Neighbouring pairs stand 6 um apart, back to back, which leaves 4 um of
+# rows between their keep-outs for the feedthrough repeaters of the bits that
+# cross the store row. The width left over goes to the two ends of the row.
+# The inner (east) end gets three fifths of it, because the 1,088 inner-edge
+# pins beside the east store must turn up to M5 and M6 there, where M4 is
+# blocked by the store. With the pairs spread evenly, 2.5 um at each end,
+# global routing kept 17 overflowing cells at the inner edge after 20
+# iterations.
+set pair_gap 6.0
 set spare [expr {$core_width - 4 * $pair_width - 3 * $pair_gap}]
 set west_end [expr {0.4 * $spare}]
 set pair_pitch [expr {$pair_width + $pair_gap}]

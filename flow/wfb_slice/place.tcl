@@ -13,9 +13,11 @@ puts "Scan: chains stitched by location"
 # The feedthrough is a bare wire from port to port in the netlist, which the
 # port buffering passes over. Each bit gets a buffer beside its input pin, one
 # beside its output pin and two between them at a third and two thirds of the
-# way, so no wire of the bit is much longer than 50 um. A repeater that would
-# fall on a store goes to the nearer side of it, into the channel. A net
-# must not share its name with a cell, which the netlist readers refuse.
+# way, so no wire of the bit is much longer than 60 um. A repeater that would
+# fall on a store goes to the store's back, into the rows between two pairs
+# or at the end of the row, and never into a pin channel, where the store
+# data registers and their hold buffers stand. A net must not share its name
+# with a cell, which the netlist readers refuse.
 #   - With the entry and exit buffers alone, the second build's fill bits took
 #     146 ps over one 134 um wire and missed the feedthrough's 200 ps by 24 ps
 #     (func SS).
@@ -43,7 +45,8 @@ proc clear_of_macros {block location} {
         set box [$inst getBBox]
         if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo
             && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-            if {$x - [$box xMin] < [$box xMax] - $x} {
+            # Pins face east on a mirrored store and west on the other.
+            if {[$inst getOrient] eq "MY"} {
                 set x [expr {[$box xMin] - $halo - 500}]
             } else {
                 set x [expr {[$box xMax] + $halo}]

@@ -41,7 +41,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_ABSTRACT)/w
 # u_slice3, with channels of TOP_CHANNEL between neighbours. The height is a
 # south margin of about 3 um, the slice and a north band of about 10 um, in
 # whole rows. The width is four slices, four channels, two end margins and
-# a top region of about 168 um, which holds the top's cells and its three
+# a top region of about 170 um, which holds the top's cells and its three
 # SRAMs. The width less a slice, and the end margin, are multiples of
 # 1.728 um, so that every slice sits on both the site grid and the pin
 # grid. The rows
@@ -50,8 +50,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_ABSTRACT)/w
 export TOP_CHANNEL = 8.0
 export TOP_SOUTH_MARGIN = 3.0
 export TOP_END_MARGIN = 3.456
-export DIE_AREA = 0 0 803.412 98.82
-export CORE_AREA = 0 0.27 803.412 98.55
+export DIE_AREA = 0 0 879.336 98.82
+export CORE_AREA = 0 0.27 879.336 98.55
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl

@@ -42,10 +42,59 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# INPUT SLEW
+# The slow and typical views time every input but the clock with the 120 ps
+# edge that the top holds these pins to (the limit below), so that their
+# setup includes the slower first stage inside the slice. The fast view
+# keeps ideal edges, the worst case for hold.
+if {$corner ne "fast"} {
+    set inputs {}
+    foreach port [get_ports *] {
+        if {[get_property $port direction] eq "input" && [get_name $port] ni {clk VDD VSS}} {
+            lappend inputs $port
+        }
+    }
+    set_input_transition 120 $inputs
+}
+
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -scene $corner -library_name wfb_slice_$corner \
-    $::env(ABSTRACT_DIR)/wfb_slice_$corner.lib
+set view $::env(ABSTRACT_DIR)/wfb_slice_$corner.lib
+write_timing_model -scene $corner -library_name wfb_slice_$corner $view
+
+# PIN SLEW LIMIT
+# Every input but the clock and supplies gets a 120 ps limit, so that the
+# top's repair holds the drive of these pins to the edge that the views and
+# the slice's own constraints assume.
+set handle [open $view]
+set lines [split [read $handle] "\n"]
+close $handle
+set limited 0
+set pin ""
+set output {}
+foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        continue
+    }
+    if {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    }
+    if {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+        if {$direction eq "input" && $pin ni {"" clk VDD VSS}} {
+            lappend output "      max_transition : 120;"
+            incr limited
+        }
+        set pin ""
+    }
+}
+if {$limited < 1000} {
+    error "only $limited slice input pins found in $view"
+}
+set handle [open $view w]
+puts -nonewline $handle [join $output "\n"]
+close $handle
+puts "Slice view $corner: $limited input pins limited to 120 ps"
 
 # The whole of every layer that the slice uses is an obstruction, so the top
 # crosses a slice on M7 only.
