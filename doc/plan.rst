@@ -594,6 +594,11 @@ netlists:
    * - ``layout-check``
      - slice utilization (52% +- 3), channels between slices (at most 10 um) and the SLVT share
        (at most 35%) from the final databases
+   * - ``strip-drop``
+     - the static drop of each rail over the whole strip from both sign-off runs, at most 2.4% of
+       0.7 V (3% at 1.25 times the power), and its map. Inside a slice the slice's own drop is
+       added to the top's drop at that slice's supply terminal, to which the top's analysis ties
+       all of the slice's supply pins, so that figure is the worst pin's as well as the nearest's
 
 Each has a self-test target that feeds it a broken input and must see it fail. The reset run uses
 the netlists, because Icarus does not finish elaborating the RTL (a function called from an

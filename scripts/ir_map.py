@@ -17,21 +17,30 @@ import sys
 import zlib
 
 
+class InputError(Exception):
+    pass
+
+
 def read_voltages(path):
-    points = []
-    with open(path, newline="") as handle:
-        rows = csv.reader(handle)
-        header = next(rows, None)
+    """Rows of (instance, terminal, x, y, voltage) from a NET.voltage.csv."""
+    rows = []
+    try:
+        handle = open(path, newline="")
+    except OSError:
+        raise InputError(f"{path} is missing")
+    with handle:
+        lines = csv.reader(handle)
+        header = next(lines, None)
         if header is None or [h.strip() for h in header[3:6]] != ["X location", "Y location", "Voltage"]:
-            sys.exit(f"ir_map: {path} has no 'X location, Y location, Voltage' header")
-        for number, row in enumerate(rows, start=2):
+            raise InputError(f"{path} has no 'X location, Y location, Voltage' header")
+        for number, row in enumerate(lines, start=2):
             try:
-                points.append((float(row[3]), float(row[4]), float(row[5])))
+                rows.append((row[0], row[1], float(row[3]), float(row[4]), float(row[5])))
             except (IndexError, ValueError):
-                sys.exit(f"ir_map: {path} line {number} is not a pin voltage: {row}")
-    if not points:
-        sys.exit(f"ir_map: {path} holds no pin voltages")
-    return points
+                raise InputError(f"{path} line {number} is not a pin voltage: {row}")
+    if not rows:
+        raise InputError(f"{path} holds no pin voltages")
+    return rows
 
 
 def colour(fraction):
@@ -62,12 +71,37 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def draw(maps, width_um, height_um, limit_v, bin_um, scale):
+    """Pixel rows of the maps one above the other, then the scale bar."""
+    columns = int(width_um / bin_um) + 1
+    rows = int(height_um / bin_um) + 1
+    gap = 4
+    image = []
+    for points in maps:
+        worst = [[None] * columns for _ in range(rows)]
+        for x, y, drop in points:
+            c, r = int(x / bin_um), int(y / bin_um)
+            if worst[r][c] is None or drop > worst[r][c]:
+                worst[r][c] = drop
+        for r in reversed(range(rows)):
+            line = []
+            for c in range(columns):
+                px = (0, 0, 0) if worst[r][c] is None else colour(worst[r][c] / limit_v)
+                line.extend([px] * scale)
+            image.extend([line] * scale)
+        image.extend([[(128, 128, 128)] * (columns * scale)] * gap)
+    width = columns * scale
+    bar = [colour(i / (width - 1)) for i in range(width)]
+    image.extend([bar] * 12)
+    return image
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("ir_folder")
     parser.add_argument("out")
     parser.add_argument("--supply", type=float, required=True, help="supply voltage in V")
-    parser.add_argument("--limit-pct", type=float, required=True, help="drop limit in % of the supply")
+    parser.add_argument("--limit-pct", type=float, required=True, help="drop limit in %% of the supply")
     parser.add_argument("--bin", type=float, default=2.0, help="bin edge in um")
     parser.add_argument("--scale", type=int, default=2, help="pixels per bin")
     args = parser.parse_args()
@@ -75,36 +109,21 @@ def main():
     limit_v = args.supply * args.limit_pct / 100.0
     nets = {}
     for net, nominal in (("VDD", args.supply), ("VSS", 0.0)):
-        points = read_voltages(f"{args.ir_folder}/{net}.voltage.csv")
-        nets[net] = [(x, y, abs(nominal - v)) for x, y, v in points]
+        try:
+            rows = read_voltages(f"{args.ir_folder}/{net}.voltage.csv")
+        except InputError as error:
+            sys.exit(f"ir_map: {error}")
+        nets[net] = [(x, y, abs(nominal - v)) for _, _, x, y, v in rows]
 
     xs = [x for pts in nets.values() for x, _, _ in pts]
     ys = [y for pts in nets.values() for _, y, _ in pts]
-    columns = int(max(xs) / args.bin) + 1
-    rows = int(max(ys) / args.bin) + 1
-    gap = 4
-    image = []
-    for net in ("VDD", "VSS"):
-        worst = [[None] * columns for _ in range(rows)]
-        for x, y, drop in nets[net]:
-            c, r = int(x / args.bin), int(y / args.bin)
-            if worst[r][c] is None or drop > worst[r][c]:
-                worst[r][c] = drop
-        for r in reversed(range(rows)):
-            line = []
-            for c in range(columns):
-                px = (0, 0, 0) if worst[r][c] is None else colour(worst[r][c] / limit_v)
-                line.extend([px] * args.scale)
-            image.extend([line] * args.scale)
-        image.extend([[(128, 128, 128)] * (columns * args.scale)] * gap)
-        top = max(d for _, _, d in nets[net])
+    for net, points in nets.items():
+        top = max(d for _, _, d in points)
         print(f"ir_map: {net} worst drop {top * 1000:.2f} mV ({top / args.supply * 100:.3f}% of "
-              f"{args.supply} V, limit {args.limit_pct}%), {len(nets[net])} pins")
-    width = columns * args.scale
-    bar = [colour(i / (width - 1)) for i in range(width)]
-    image.extend([bar] * 12)
+              f"{args.supply} V, limit {args.limit_pct}%), {len(points)} pins")
+    image = draw(nets.values(), max(xs), max(ys), limit_v, args.bin, args.scale)
     write_png(args.out, image)
-    print(f"ir_map: wrote {args.out}, {width} x {len(image)} pixels, {args.bin} um bins")
+    print(f"ir_map: wrote {args.out}, {len(image[0])} x {len(image)} pixels, {args.bin} um bins")
 
 
 if __name__ == "__main__":

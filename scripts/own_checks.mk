@@ -6,8 +6,8 @@ FLAT_DESIGN ?= wfb_top
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
-.PHONY: own-checks flat-timing clock-skew layout-check own-checks-selftest
-own-checks: flat-timing clock-skew layout-check
+.PHONY: own-checks flat-timing clock-skew layout-check strip-drop own-checks-selftest
+own-checks: flat-timing clock-skew layout-check strip-drop
 
 # CLOCK GATE LIBERTY
 # OpenSTA passes no rising edge through an ICG whose falling arc has a 'when'
@@ -65,6 +65,22 @@ layout-check:
 	openroad -no_splash -exit scripts/check_layout.tcl 2>&1 | tee $(CHECKS_DIR)/layout.rpt; \
 	  exit $${PIPESTATUS[0]}
 
+# STRIP DROP
+# Each slice's own drop plus the top's drop at its supply pins, and the top's
+# drop outside the slices, against 2.4% of 0.7 V at virus power (3% at 1.25
+# times). Needs both sign-off runs.
+STRIP_TOP_IR ?= build/signoff/wfb_top/ir
+STRIP_SLICE_IR ?= build/signoff/wfb_slice/ir
+STRIP_DEF ?= build/flow/wfb_top/6_final.def
+STRIP_LEF ?= build/flow/wfb_slice_abstract/wfb_slice.lef
+STRIP_PNG ?= $(CHECKS_DIR)/wfb_strip_ir_virus.png
+STRIP_DROP = python3 -B scripts/strip_drop.py --def $(STRIP_DEF) --lef $(STRIP_LEF) --supply 0.7 --power-scale 1.25
+
+strip-drop:
+	@mkdir -p $(CHECKS_DIR) $(dir $(STRIP_PNG))
+	$(STRIP_DROP) --limit-pct 2.4 $(STRIP_TOP_IR) $(STRIP_SLICE_IR) --out $(STRIP_PNG) \
+	  2>&1 | tee $(CHECKS_DIR)/strip_drop.rpt; exit $${PIPESTATUS[0]}
+
 # SELF-TEST
 # Each check is run on a bad input and must fail with the expected message.
 # The timing and skew cases each take one full session.
@@ -85,8 +101,12 @@ define expect_failure
 	echo "selftest $(1): $$(grep -m1 -- '$(2)' $$log)"
 endef
 
-.PHONY: selftest-layout-moved selftest-layout-slvt selftest-timing-spef selftest-timing-slack selftest-skew-limit
-own-checks-selftest: selftest-layout-moved selftest-layout-slvt selftest-timing-spef selftest-timing-slack selftest-skew-limit
+SELFTEST_DROP_CASES := selftest-drop-missing selftest-drop-empty selftest-drop-outline selftest-drop-limit
+
+.PHONY: selftest-layout-moved selftest-layout-slvt selftest-timing-spef selftest-timing-slack selftest-skew-limit \
+  $(SELFTEST_DROP_CASES)
+own-checks-selftest: selftest-layout-moved selftest-layout-slvt selftest-timing-spef selftest-timing-slack selftest-skew-limit \
+  $(SELFTEST_DROP_CASES)
 
 # u_slice1 moved 3 um east widens its channel to u_slice0 past 10 um.
 selftest-layout-moved:
@@ -117,3 +137,31 @@ selftest-timing-slack: kit-libs $(CHECK_LIBS)
 selftest-skew-limit: kit-libs $(CHECK_LIBS)
 	$(call expect_failure,skew-limit,FAIL: clk skew,\
 	  $(SELFTEST_SESSION) SKEW_LIMIT_PS=1 sta -no_splash -exit scripts/clock_skew.tcl)
+
+# The drop cases take the last sign-off results, with one thing broken in a
+# copy of the slice's.
+SELFTEST_DROP = $(STRIP_DROP) --limit-pct 2.4 $(STRIP_TOP_IR) $(SELFTEST_DIR)/$(1) --out $(SELFTEST_DIR)/$(1).png
+
+selftest-drop-missing:
+	$(call expect_failure,drop-missing,FAIL: $(SELFTEST_DIR)/slice_ir_absent/VDD.voltage.csv is missing,\
+	  $(call SELFTEST_DROP,slice_ir_absent))
+
+selftest-drop-empty:
+	@mkdir -p $(SELFTEST_DIR)/slice_ir_empty
+	cp $(STRIP_SLICE_IR)/VDD.voltage.csv $(SELFTEST_DIR)/slice_ir_empty/
+	head -1 $(STRIP_SLICE_IR)/VSS.voltage.csv > $(SELFTEST_DIR)/slice_ir_empty/VSS.voltage.csv
+	$(call expect_failure,drop-empty,VSS.voltage.csv holds no pin voltages,\
+	  $(call SELFTEST_DROP,slice_ir_empty))
+
+# The first VDD pin moved 200 um east, past the slice's east edge.
+selftest-drop-outline:
+	@mkdir -p $(SELFTEST_DIR)/slice_ir_moved
+	cp $(STRIP_SLICE_IR)/VSS.voltage.csv $(SELFTEST_DIR)/slice_ir_moved/
+	awk -F, -v OFS=, 'NR == 2 { $$4 += 200 } 1' $(STRIP_SLICE_IR)/VDD.voltage.csv \
+	  > $(SELFTEST_DIR)/slice_ir_moved/VDD.voltage.csv
+	$(call expect_failure,drop-outline,wfb_slice VDD pins outside the slice outline,\
+	  $(call SELFTEST_DROP,slice_ir_moved))
+
+selftest-drop-limit:
+	$(call expect_failure,drop-limit,FAIL: VDD strip drop,\
+	  $(STRIP_DROP) --limit-pct 1 $(STRIP_TOP_IR) $(STRIP_SLICE_IR) --out $(SELFTEST_DIR)/drop_limit.png)
