@@ -22,7 +22,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Late paths start from a weak driver, as in the functional mode.
-set_driving_cell -max -lib_cell INVxp33_ASAP7_75t_R -pin Y [get_ports {prod_data[*] spine_fill[*] feed_fill_in[*] feed_spill_in[*] cmd_* cons_ready rst_n scan_in[*] scan_en test_mode}]
+set_driving_cell -max -lib_cell INVxp33_ASAP7_75t_R -pin Y [get_ports {prod_data[*] spine_fill[*] feed_fill_in[*] feed_spill_in[*] cmd_* cons_ready rst_n}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -332,6 +332,20 @@ with 117 ps of slack on that path through the slices' timing views (runs/slice_s
 "Spill budget"), so 50 ps of the top's share moved to the feedthrough. The fill side keeps its
 split: there the top's own launch takes most of its 250 ps.
 
+The slice's inputs are driven by the top over long wires, so their edge is part of the budget. The
+seventh strip had no bound on it and reached 738 ps at ``spine_fill`` and 615 ps at
+``cmd_read_mask`` (SS), and flat timing missed setup by 87.3 ps inside ``u_slice2`` where the
+slice's own run had assumed a BUFx4 beside the pin. We now bound it on both sides:
+
+* every slice input but the clock carries a 120 ps ``max_transition`` in the slice's timing views,
+  so the top's repair buffers each net into a slice to that edge and its sign-off checks it;
+* the slice's constraints drive the data and command inputs from an INVxp33 on late paths, whose
+  edge into a pin's 1 to 4 fF is 60 to 150 ps, and from a BUFx4 on early paths; the scan ports keep
+  the BUFx4;
+* the slow and typical timing views are written with 120 ps edges at those inputs, so their setup
+  includes the slower first stage inside the slice, and the fast view with ideal edges, which is
+  the worst case for hold.
+
 Floorplan
 ---------
 
@@ -340,28 +354,31 @@ The strip holds, west to east, ``u_slice0``, ``u_slice1``, the top region, ``u_s
 it. ``u_slice2`` and ``u_slice3`` are placed MY, so every slice faces the top region with its inner
 (east in its own frame) edge.
 
-The slice die is 148.5 x 85.32 um (core 147.42 x 84.24 um). It was first sized at 135 um from the
-synthesized area at 52% utilization, but it placed at 55% there and the tree and hold buffers add
-three to four points, so it was widened (see the slice placement and routing runs). The eight lane
-stores (8.93 x 42 um) stand in a row along the south edge as four facing pairs, west store MY and
-east store R0, around a 14 um pin channel that holds the lane store data registers and hold
+The slice die is 167.4 x 85.32 um (core 166.32 x 84.24 um), the outline that 52% utilization gives
+for the frozen RTL: the routed slice holds about 7,300 um2 of stores, logic and taps, and the die
+stays under the 14,300 um2 of the outline goal. Earlier builds stood at 148.5 um and routed at
+58.3%. At placement the slice is at about 46%, since the tree, hold and repair buffers add about
+13% of the placed area. The eight lane stores (8.93 x 42 um) stand in a row along the south edge
+as four facing pairs, west store MY and east store R0, around a 14 um pin channel that holds the lane store data registers and hold
 buffers, since every fakeram signal pin is on its left long side on M4. Neighbouring pairs stand
-2 um apart, and the row leaves 5.6 um at the outer (west) end and 8.4 um at the inner end, where
-the inner-edge pins beside the east store climb to M5 and M6. Store ``j`` sits in position ``j``
-from the west. The write path, staging FIFO, expansion and return buffer fill the area between the
+6 um apart, back to back, which leaves 4 um of rows between their keep-outs for the repeaters of
+the feedthrough bits that cross the store row. The row leaves 8.4 um at the outer (west) end and
+12.5 um at the inner end, where the inner-edge pins beside the east store climb to M5 and M6.
+Store ``j`` sits in position ``j`` from the west. The write path, staging FIFO, expansion and return buffer fill the area between the
 stores and the north edge, so north-edge data never crosses a macro. Each store has a 1 um
 keep-out, and soft blockages keep global placement out of the top 10 um of each pin channel and
 out of the inner end beside the stores.
 
-The strip is 803.41 x 98.82 um, 8.1:1, longer than the 6:1 of the first estimate because the
-height stays under 100 um and the slices keep their utilization. The slices stand 3.07 um above the
+The strip is 879.34 x 98.82 um, 8.9:1, longer than the 6:1 of the first estimate because the
+slices stand at their 52% outline and the height stays under two bump pitches (100 um). The slices stand 3.07 um above the
 south edge under a 10.43 um north band, and the outer slices 3.456 um in from the die's ends, where
 their tied-off outer feedthrough pins need room for tie cells and wires. ``u_slice0`` and
 ``u_slice1`` stand on a 0.192 um grid that puts every pin on a top routing track. Mirroring moves a
 north pin to the slice's width less its offset, so ``u_slice2`` and ``u_slice3`` stand 0.036 um off
 the M5 track pitch to keep their north pins on the top's M5 tracks. Channels between neighbours are
-8.17 um, and rows narrower than 7 um are removed, so the channels hold no cells. The top region is
-170.2 um wide, wider than planned because the top synthesized to about 28,700 cells against the
+about 8.2 um, and rows narrower than 7 um are removed, so the channels hold no cells. The strip's
+area stays under the 88,000 um2 of its outline goal. The top region is about 170 um wide, wider
+than planned because the top synthesized to about 28,700 cells against the
 estimate of 15,000. From west to east it holds the descriptor (pins facing east), the staging SRAM
 for bits 255:0 (MY), a 30 um register channel and the staging SRAM for bits 511:256 (R0), all on
 the slices' south line with 1 um keep-outs, and the logic above them. The register channel takes

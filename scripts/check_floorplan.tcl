@@ -3,8 +3,13 @@
 
 set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/wfb_slice/3_place.odb"}]
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/wfb_slice/config.mk"}]
-set target_utilization 52.0
+# The outline gives 52% once routed. The tree, hold and repair buffers add
+# about 13% to the placed area (6,420 um2 placed in the fifth slice build,
+# 7,300 um2 routed in the fourth, with the same flow), so the placed slice is
+# held to 46% here, and the routed one to 52% by the layout check.
+set target_utilization 46.0
 set utilization_margin 3.0
+set die_area_limit 14300.0
 set keepout_um 1.0
 set failures 0
 
@@ -69,6 +74,14 @@ proc um {value} {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# OUTLINE
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_area > $die_area_limit} {
+    fail [format "die %.2f x %.2f um, %.0f um2, over %.0f um2" [um [$die dx]] [um [$die dy]] $die_area $die_area_limit]
+} else {
+    pass [format "die %.2f x %.2f um, %.0f um2" [um [$die dx]] [um [$die dy]] $die_area]
+}
 
 # UTILIZATION
 set area 0.0

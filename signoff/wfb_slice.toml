@@ -17,8 +17,8 @@ sdc = ["constraints/wfb_slice.shift.sdc"]
 # PORT BUDGETS
 # Derived from the top's budgets and the north-band crossing in the plan's "Port budgets". The
 # shift mode keeps the functional budgets against its 10 ns clock, as the slice's shift SDC does.
-# Every input but the clock is driven over a long wire of the top, which the SDC models by a weak
-# driver on late paths (its comment gives the reason); early paths keep a BUFx4.
+# The data and command inputs are driven over long wires of the top, which the SDC models by a weak
+# driver on late paths (its comment gives the reason); early paths, the clock and scan keep a BUFx4.
 [[timing.port]]
 name = ["prod_data*", "cons_data*", "cons_error*", "spine_fill*", "spine_spill*"]
 modes = ["func", "shift"]
@@ -56,7 +56,6 @@ output_ns = [0.0, 0.570]
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "shift"]
-driver = "INVxp33_ASAP7_75t_R"
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 

@@ -56,10 +56,45 @@ proc clear_of_macros {block location} {
     list $x $y
 }
 
+# Timing-driven placement buffers the bit's wire against the weak driver that
+# the constraints give its input. Those buffers come off again first, so that
+# the bit gets the repeaters below.
+proc strip_feedthrough_buffers {input output} {
+    set net [$input getNet]
+    set stripped 0
+    while {$net ne "NULL" && [$output getNet] ne $net} {
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        set driven [$inst findITerm Y]
+        if {$driven eq "NULL" || [llength [$inst getITerms]] > 4
+            || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set next [$driven getNet]
+        $driven disconnect
+        foreach iterm [$next getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        foreach bterm [$next getBTerms] {
+            $bterm disconnect
+            $bterm connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $next
+        incr stripped
+    }
+    return $stripped
+}
+
 proc buffer_feedthrough {block input_name output_name} {
     set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
     set input [$block findBTerm $input_name]
     set output [$block findBTerm $output_name]
+    incr ::feedthrough_stripped [strip_feedthrough_buffers $input $output]
     set net [$input getNet]
     if {$net eq "NULL" || [$output getNet] ne $net || [llength [$net getITerms]] > 0} {
         return 0
@@ -91,8 +126,12 @@ proc buffer_feedthrough {block input_name output_name} {
 }
 
 set buffered 0
+set ::feedthrough_stripped 0
 for {set bit 0} {$bit < 272} {incr bit} {
     incr buffered [buffer_feedthrough $block "feed_fill_in\[$bit\]" "feed_fill_out\[$bit\]"]
     incr buffered [buffer_feedthrough $block "feed_spill_in\[$bit\]" "feed_spill_out\[$bit\]"]
 }
-puts "Feedthrough: $buffered bits buffered"
+puts "Feedthrough: $::feedthrough_stripped placement buffers taken off, $buffered bits buffered"
+if {$buffered != 544} {
+    error "only $buffered of 544 feedthrough bits buffered"
+}
