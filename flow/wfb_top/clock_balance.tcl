@@ -732,3 +732,186 @@ proc realign_macros {target lead step master} {
     }
     return $change
 }
+
+# FINE TRIM BY THRESHOLD FLAVOUR
+# A pad moves a leaf by a whole buffer's delay, about 33 ps on the global
+# route, so the rounds above leave each leaf up to half a step from its
+# target, and the seventh strip's registers spread over 94.6 ps at sign-off.
+# The threshold flavour of a buffer moves its output by a few ps. In each
+# round every item off its target by more than the tolerance has one more
+# cell, from its own driver up through the pads above it, made one flavour
+# slower (SL, L, R) or faster; the parasitics are estimated again, and a
+# swap that left its item further from the target is undone and ends that
+# item's trim. Flavours share a footprint, so nothing is placed or routed
+# again.
+#   - Measured right after each swap, the first try read the swapped nets on
+#     placement estimates (the resizer marks them stale, and the global-route
+#     estimate does not refresh them), and left the slices 50 to 116 ps early
+#     and the registers spread wider than before it.
+proc next_flavour {master_name slower} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
+        return NULL
+    }
+    set order [expr {$slower ? {SL L R} : {R L SL}}]
+    set index [lsearch $order $flavour]
+    if {$index == [llength $order] - 1} {
+        return NULL
+    }
+    [ord::get_db] findMaster $stem[lindex $order [expr {$index + 1}]]
+}
+
+# items: a list of {name cells measure target}; measure is a command.
+proc trim_in_rounds {items tolerance rounds} {
+    set swapped 0
+    set undone 0
+    set finished {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set trials {}
+        foreach item $items {
+            lassign $item name cells measure target
+            if {[dict exists $finished $name]} {
+                continue
+            }
+            set error [expr {[{*}$measure] - $target}]
+            if {abs($error) <= $tolerance} {
+                continue
+            }
+            foreach inst $cells {
+                set master [next_flavour [[$inst getMaster] getName] [expr {$error < 0}]]
+                if {$master ne "NULL"} {
+                    lappend trials [list $inst [$inst getMaster] $error $measure $target $name]
+                    $inst swapMaster $master
+                    break
+                }
+            }
+        }
+        if {[llength $trials] == 0} {
+            break
+        }
+        reestimate_global_route
+        foreach trial $trials {
+            lassign $trial inst master error measure target name
+            if {abs([{*}$measure] - $target) > abs($error)} {
+                $inst swapMaster $master
+                dict set finished $name 1
+                incr undone
+            } else {
+                incr swapped
+            }
+        }
+        reestimate_global_route
+    }
+    set worst 0.0
+    foreach item $items {
+        lassign $item name cells measure target
+        set worst [expr {max($worst, abs([{*}$measure] - $target))}]
+    }
+    puts [format "Clock: flavour trim of %d items kept %d swaps and undid %d; worst %.1f ps off" \
+        [llength $items] $swapped $undone $worst]
+}
+
+proc leaf_mean {net} {
+    mean_of [sink_arrivals $net]
+}
+
+# Every leaf net with registers and no nets below, driven by a buffer, that
+# is within reach of the flavours. On the seventh strip's global route the
+# leaves beyond 25 ps were split leaves at the end of long, slow input wires,
+# which a faster flavour made later still, since its input loads that wire
+# more (they went from +51 to +82 ps in a trial).
+proc trim_leaves {root target tolerance} {
+    set items {}
+    foreach net [clock_nets_below $root] {
+        if {[llength [sink_arrivals $net]] == 0 || [llength [clock_children $net]] > 0
+            || abs([leaf_mean $net] - $target) > 25.0} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lappend items [list [$net getName] [list $driver {*}[pads_above $driver clkbuf_*balance_*]] \
+            [list leaf_mean $net] $target]
+    }
+    trim_in_rounds $items $tolerance 4
+}
+
+# The slices' trunks to the target, the SRAM clock buffers and their pads to
+# lead ps ahead of it.
+proc slice_mean {inst insertion} {
+    expr {[iterm_arrival [$inst findITerm clk]] + $insertion}
+}
+
+proc trim_trunks_and_macros {target insertion lead tolerance} {
+    set block [ord::get_db_block]
+    set items {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq "wfb_slice"} {
+            set cells {}
+            foreach cell [$block getInsts] {
+                if {[regexp "^clkbuf_(trunk|pad_grt|pad)_${name}_\\d+$" [$cell getName]]} {
+                    lappend cells $cell
+                }
+            }
+            lappend items [list $name $cells [list slice_mean $inst $insertion] $target]
+        } elseif {[regexp {^clkbuf_macro_\d+$} $name]} {
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    lappend items [list $name [list $inst {*}[pads_above $inst clkbuf_macro_pad_*]] \
+                        [list iterm_arrival $iterm] [expr {$target - $lead}]]
+                }
+            }
+        }
+    }
+    trim_in_rounds $items $tolerance 4
+    foreach item $items {
+        lassign $item name cells measure target
+        puts [format "Clock: %s %+.1f ps from its target after the flavour trim" $name [expr {[{*}$measure] - $target}]]
+    }
+}
+
+# CLOCK NET SLEW
+# The resizer's slew repair leaves clock nets alone, so a balance step that
+# takes pads out or moves a leaf can leave a clock buffer driving a long net
+# too slowly: on the seventh strip clkbuf_split_2/A had 0.394 ns at sign-off.
+# Each clock buffer whose loads see more than the limit is made one size
+# larger. Returns the number of buffers changed; the caller estimates the
+# parasitics again before the next round.
+proc upsize_slow_clock_drivers {root limit} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+    set db [ord::get_db]
+    set changed 0
+    foreach net [clock_nets_below $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        set index [lsearch $sizes $size]
+        if {$worst <= $limit || $index < 0 || $index == [llength $sizes] - 1} {
+            continue
+        }
+        set master [$db findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavour]
+        if {$master ne "NULL"} {
+            puts [format "Clock: %s drives %s with %.0f ps of slew, made %s" [$inst getName] [$net getName] \
+                $worst [$master getName]]
+            $inst swapMaster $master
+            incr changed
+        }
+    }
+    return $changed
+}

@@ -44,15 +44,72 @@ proc swap_delay_buffers {} {
     return $swapped
 }
 
+# DELAY CELLS BESIDE THEIR LOADS
+# Hold repair puts its delay cells at the driver's end of the net. On an
+# input port that is ahead of the port's buffer: on the seventh strip the
+# port lsu_fill_data[408] drove 42 fF of wire to an HB4 away from its pin and
+# missed setup by 45.5 ps. Each new delay cell is moved onto the centre of
+# the pins it drives, so that the net's own driver drives the long wire and
+# the delay cell only the short one to the capturing register. Two passes
+# bring a chain of delay cells together at its register. Legalization
+# follows in the caller.
+proc delay_cell_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+            dict set names [$inst getName] 1
+        }
+    }
+    return $names
+}
+
+proc move_delay_cells_to_loads {before} {
+    set block [ord::get_db_block]
+    set moved {}
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]
+                || ![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    set box [[$iterm getInst] getBBox]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+            if {[llength $xs] == 0} {
+                continue
+            }
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setPlacementStatus PLACED
+            dict set moved [$inst getName] 1
+        }
+    }
+    puts "Delay cells: [dict size $moved] new delay cells moved beside their loads"
+}
+
 # Hold repair with the delay cells, then slew and capacitance repair without
 # them, then hold repair again for what that undid. repair is the flow's
 # timing repair procedure, design its slew repair procedure.
 proc repair_hold_with_delay_cells {repair design args} {
+    set before [delay_cell_names]
     unset_dont_use $::wfb_delay_cells
     $repair -hold {*}$args
     set_dont_use $::wfb_delay_cells
+    move_delay_cells_to_loads $before
     $design
+    set before [delay_cell_names]
     unset_dont_use $::wfb_delay_cells
     $repair -hold {*}$args
     set_dont_use $::wfb_delay_cells
+    move_delay_cells_to_loads $before
 }

@@ -199,22 +199,30 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # The SRAMs' lead was 60 ps. At sign-off the staging SRAMs' read data missed
 # hold into lsu_spill_data with the SRAMs 93 to 120 ps ahead (-47.6 ps at SS),
 # and their clock-to-output of about 196 ps leaves that path's setup slack
-# large, so the lead is now 30 ps, which keeps some room for hold at the SRAM
-# inputs.
+# large, so the lead became 30 ps. With that lead the seventh strip's
+# u_stage_high was the earliest clock sink of the strip at sign-off (611.4 ps,
+# the registers from 614.0 ps), so the lead is now 15 ps, inside the
+# registers' span, and hold repair covers the SRAM inputs.
+set ::wfb_macro_lead 15.0
+
+# After the pads, the trunks and SRAM clocks are trimmed by threshold flavour
+# toward 3 ps (clock_balance.tcl, fine trim).
 #
 # The alignment names its pads by slice or SRAM, so a second alignment's
-# pads take its number into their names. The seventh strip's first run of
-# this stage stopped on a name already in use (invalid command name "NULL").
+# pads take a number into their names. The seventh strip's first run of this
+# stage stopped on a name already in use (invalid command name "NULL").
 rename insert_chain insert_named_chain
 proc insert_chain {net count master_name location {stem chain} {loads {}}} {
-    if {[[ord::get_db_block] findInst ${stem}_0] ne "NULL"} {
-        append stem _$::wfb_alignment
+    set base $stem
+    set suffix 0
+    while {[[ord::get_db_block] findInst ${stem}_0] ne "NULL"} {
+        incr suffix
+        set stem ${base}_$suffix
     }
     insert_named_chain $net $count $master_name $location $stem $loads
 }
 
 proc align_trunks_and_macros {root step pad_master} {
-    incr ::wfb_alignment
     set handle [open $::env(SLICE_ABSTRACT)/wfb_slice_slow.insertion]
     set insertion [string trim [read $handle]]
     close $handle
@@ -224,10 +232,12 @@ proc align_trunks_and_macros {root step pad_master} {
     puts [format "Clock: top registers' mean %.1f ps midway, %.1f ps late" $midway $late]
     global_route -start_incremental
     align_slice_trunks $late [expr {$insertion / $scale}] $step $pad_master
-    realign_macros $late [expr {30.0 / $scale}] $step $pad_master
+    realign_macros $late [expr {$::wfb_macro_lead / $scale}] $step $pad_master
     detailed_placement
     global_route -end_incremental
     reestimate_global_route
+    lassign [clock_spread $root] count lowest late highest
+    trim_trunks_and_macros $late [expr {$insertion / $scale}] [expr {$::wfb_macro_lead / $scale}] 3.0
 
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -272,10 +282,33 @@ proc balance_on_global_route {rounds} {
         puts [format "Clock: rebalancing round %d to %.1f ps in steps of %.1f ps added %d and removed %d pads; %d registers %.1f to %.1f ps, mean %.1f ps" \
             $round $target $step $added $removed $count $lowest $highest $mean]
     }
+    upsize_on_global_route $root
+    trim_leaves $root $target 4.0
+    lassign [clock_spread $root] count lowest mean highest
+    puts [format "Clock: after the flavour trim, %d registers %.1f to %.1f ps, mean %.1f ps" $count $lowest $highest $mean]
     report_clock_leaves $root 5
     align_trunks_and_macros $root $step $pad_master
+    upsize_on_global_route $root
     read_sdc $::env(WFB_TOP_SDC)
     reestimate_global_route
+}
+
+# Slew on the clock nets: once the pads are in, so that the trim measures
+# the faster nets, and again after the last change to the clock nets. The
+# limit leaves room for the routed extraction, which read 0.394 ns at
+# clkbuf_split_2/A on the seventh strip where the global route read 0.375.
+proc upsize_on_global_route {root} {
+    for {set round 1} {$round <= 3} {incr round} {
+        global_route -start_incremental
+        set changed [upsize_slow_clock_drivers $root 200.0]
+        detailed_placement
+        global_route -end_incremental
+        reestimate_global_route
+        puts "Clock: slew round $round made $changed clock buffers larger"
+        if {$changed == 0} {
+            break
+        }
+    }
 }
 
 proc repair_design_helper {} {
