@@ -30,16 +30,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # The top drives the data and command inputs over long wires of the north
-# band, the channels and the spine, and holds their slew to the 120 ps that
-# the slice's timing views give as the pins' limit. The seventh strip, which
-# had no such limit, reached 738 ps at spine_fill and 615 ps at cmd_read_mask
-# (SS), and flat timing missed setup inside a slice by 87.3 ps there. So late
-# paths start from a weak driver, whose edge into a pin's 1 to 4 fF is 60 to
-# 150 ps, and early paths from a BUFx4 beside the pin. The scan ports keep the
-# BUFx4, because they switch only in shift at 10 ns, and a weak driver makes
-# the placer buffer the chains' ends, which the restitch after placement
-# cannot follow.
-set_driving_cell -max -lib_cell INVxp33_ASAP7_75t_R -pin Y [get_ports {prod_data[*] spine_fill[*] feed_fill_in[*] feed_spill_in[*] cmd_* cons_ready rst_n}]
+# band, the channels and the spine. The seventh strip had no bound on their
+# edge and reached 738 ps at spine_fill and 615 ps at cmd_read_mask (SS), and
+# flat timing missed setup by 87.3 ps inside u_slice2 where this SDC assumes
+# a BUFx4. The bound is now set at the top: the slice's timing views give
+# every input an 80 ps limit, and time setup with 80 ps edges. Here the
+# BUFx4 stays, because a weaker driving cell also adds its own delay to the
+# input budget (40 ps for an INVxp33 on the fill feedthrough, a trial build),
+# and sign-off takes the driving cell over set_input_transition.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -21,9 +21,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Late paths start from a weak driver, as in the functional mode.
-set_driving_cell -max -lib_cell INVxp33_ASAP7_75t_R -pin Y [get_ports {prod_data[*] spine_fill[*] feed_fill_in[*] feed_spill_in[*] cmd_* cons_ready rst_n}]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

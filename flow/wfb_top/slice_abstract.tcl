@@ -43,7 +43,7 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
 }
 
 # INPUT SLEW
-# The slow and typical views time every input but the clock with the 120 ps
+# The slow and typical views time every input but the clock with the 80 ps
 # edge that the top holds these pins to (the limit below), so that their
 # setup includes the slower first stage inside the slice. The fast view
 # keeps ideal edges, the worst case for hold.
@@ -54,7 +54,7 @@ if {$corner ne "fast"} {
             lappend inputs $port
         }
     }
-    set_input_transition 120 $inputs
+    set_input_transition 80 $inputs
 }
 
 set_clock_latency -source 0 [all_clocks]
@@ -63,9 +63,10 @@ set view $::env(ABSTRACT_DIR)/wfb_slice_$corner.lib
 write_timing_model -scene $corner -library_name wfb_slice_$corner $view
 
 # PIN SLEW LIMIT
-# Every input but the clock and supplies gets a 120 ps limit, so that the
-# top's repair holds the drive of these pins to the edge that the views and
-# the slice's own constraints assume.
+# Every input but the clock and supplies gets an 80 ps limit, so that the
+# top's repair holds the drive of these pins to the edge that the views
+# assume. The slice's own constraints drive them from a BUFx4 (their comment
+# gives the reason), which reaches 80 ps at about 20 fF.
 set handle [open $view]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -82,7 +83,7 @@ foreach line $lines {
     }
     if {[regexp {^\s*direction : (\w+);} $line -> direction]} {
         if {$direction eq "input" && $pin ni {"" clk VDD VSS}} {
-            lappend output "      max_transition : 120;"
+            lappend output "      max_transition : 80;"
             incr limited
         }
         set pin ""
@@ -94,7 +95,7 @@ if {$limited < 1000} {
 set handle [open $view w]
 puts -nonewline $handle [join $output "\n"]
 close $handle
-puts "Slice view $corner: $limited input pins limited to 120 ps"
+puts "Slice view $corner: $limited input pins limited to 80 ps"
 
 # The whole of every layer that the slice uses is an obstruction, so the top
 # crosses a slice on M7 only.
