@@ -15,7 +15,7 @@ set control {cons_ready rst_n cmd_accept}
 lappend control {*}[bus_bits cmd_accept_mask 8] {*}[bus_bits cmd_inject 4] {*}[bus_bits cmd_op 3]
 lappend control {*}[bus_bits cmd_addr 8] cmd_bist_data {*}[bus_bits cmd_read_mask 8] cmd_read_bad
 lappend control {*}[bus_bits stat_lane_error 8] stat_error_valid {*}[bus_bits stat_bist_fail 8]
-set control_left [expr {$core_right - 12.0}]
+set control_left [expr {$core_right - 14.0}]
 place_edge_pins $control north [layer_slots M5 $control_left [expr {$core_right - 0.5}] 4]
 
 place_edge_pin clk north [lindex [layer_slots M5 [expr {$middle - 0.3}] [expr {$middle + 0.3}] 1] 0]

@@ -22,16 +22,19 @@ set columns [expr {int($die_width / $bump_pitch)}]
 set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 
 # CORE GRID
-# M1 and M2 rails with M5 and M6 straps as in the slice, where the slices
-# leave room. M7 straps cover the whole die and pick up the slices' M6
-# straps. M8 spreads each bump's current along the strip into M7.
+# M1 and M2 rails with M5 and M6 straps, where the slices leave room, on M5
+# every 2.7 um as in the slice. M7 straps cover the whole die and pick up the
+# slices' M6 straps. M8 spreads each bump's current along the strip into M7.
+# M8 carries nothing else, so its straps stand every 5.4 um: with all clock
+# gates open, doubling them took the worst drop of the seventh strip from
+# 14.8 to 13.1 mV in the flow's own analysis of sign-off's setup.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 
 # Under each pad, four M9 straps of 1.6 um at a 4.0 um pitch carry the bump's
 # current into the strip, since M9 is thin and the deck allows M9 at most
