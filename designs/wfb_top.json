@@ -75,7 +75,7 @@
       "+test=reset_reg +seed=8",
       "+test=reset_both +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
+      "+test=virus +seed=1",
       "+test=random +seed=13 +reg_period_ns=3.7"
     ]
   },

@@ -335,16 +335,18 @@ split: there the top's own launch takes most of its 250 ps.
 The slice's inputs are driven by the top over long wires, so their edge is part of the budget. The
 seventh strip had no bound on it and reached 738 ps at ``spine_fill`` and 615 ps at
 ``cmd_read_mask`` (SS), and flat timing missed setup by 87.3 ps inside ``u_slice2`` where the
-slice's own run had assumed a BUFx4 beside the pin. We now bound it on both sides:
+slice's own run had assumed a BUFx4 beside the pin. We now bound it at the top:
 
-* every slice input but the clock carries a 120 ps ``max_transition`` in the slice's timing views,
+* every slice input but the clock carries an 80 ps ``max_transition`` in the slice's timing views,
   so the top's repair buffers each net into a slice to that edge and its sign-off checks it;
-* the slice's constraints drive the data and command inputs from an INVxp33 on late paths, whose
-  edge into a pin's 1 to 4 fF is 60 to 150 ps, and from a BUFx4 on early paths; the scan ports keep
-  the BUFx4;
-* the slow and typical timing views are written with 120 ps edges at those inputs, so their setup
+* the slow and typical timing views are written with 80 ps edges at those inputs, so their setup
   includes the slower first stage inside the slice, and the fast view with ideal edges, which is
-  the worst case for hold.
+  the worst case for hold;
+* the slice's own constraints keep the BUFx4 driver, whose edge reaches 80 ps at about 20 fF. A
+  weaker driving cell was tried (an INVxp33 on the data and command inputs, trial slice build of
+  this session): it adds its own delay to every input budget, 40 ps on the fill feedthrough, which
+  missed by 30.9 ps at global routing for that reason alone, and sign-off requires a driving cell
+  on every input, which OpenSTA prefers over ``set_input_transition``.
 
 Floorplan
 ---------
@@ -557,9 +559,11 @@ from the interface note and not from the RTL. The same bench tests the slices wh
      - what it checks
    * - ``test=workload``
      - 2,000 saturated cycles with every lane written and read on alternate cycles
-       (``ring_records_per_kcycle``), then 2,400 cycles of the same traffic with dispatcher stalls,
-       so spill and fill run and both staging SRAMs are active (``virus_records_per_kcycle``). The
-       power window spans both phases.
+       (``ring_records_per_kcycle``), with spilling enabled and the dispatcher always ready
+   * - ``test=virus``
+     - the power virus below with every clock gate open, whose window (``power_from_ns`` to
+       ``power_to_ns``) is the one that sign-off's power and drop analysis read, then a core reset
+       and 64 checked records
    * - ``test=latency``
      - uncontended reads, ``read_latency_cycles``
    * - ``test=spill``
@@ -581,9 +585,74 @@ from the interface note and not from the RTL. The same bench tests the slices wh
      - each reset alone in mid-traffic and with held responses, an access in the first cycle after
        each, both at their minimum lengths from a random start, and ``rst_n`` in each cycle of a
        register transfer
-   * - ``test=random`` (three seeds)
+   * - ``test=random`` (two seeds)
      - random traffic and back-pressure, bad reads, out-of-order frees, the wraparound case, reads
        every cycle while producers write, and allocation after a wrap through every slot
+
+Power virus
+~~~~~~~~~~~
+
+The specification's virus writes and reads every lane on alternate cycles with toggling data,
+keeps both staging SRAMs active and holds every clock gate open, all at the same time.
+``test=virus`` first runs 900 checked cycles with spills, which leave about 250 launched records
+for the consumer. It then holds ``test_mode`` high and ``scan_en`` low for a window of 2,000
+cycles, in which
+
+* producer records are offered at even cycles and reads requested at odd ones, in launch order;
+* every record has all 32 lanes, and its data is the complement of the previous record's but for
+  one lane;
+* the dispatcher stalls for 90 cycles in every 200, so records spill and refill;
+* the load-store unit takes every spill beat at once and returns fill beats within a cycle.
+
+Sign-off's power and drop analysis read exactly this window (``power_from_ns`` to
+``power_to_ns``).
+
+The clock gates are the only load enables of their registers, so with ``test_mode`` high every
+gated register reloads at each edge. Launch words held through a stall, the return buffer's mask
+and tag, and filled records are overwritten, and a producer record whose ring write waits a cycle
+behind a spill, fill or launch fetch is written to the next candidate slot while its own slot stays
+pending. The scoreboard's data and order checks are therefore off for the window alone, and the
+bench counts the conditions at the ports instead. A core reset ends the window, and 64 records
+written and read with the gates closed are checked after it.
+
+The figures are from the run ``test=virus,seed=1`` of ``signoff run signoff/wfb_top.toml --only
+bench``. The bench fails below each minimum, which lies about 10% under the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - in the window of 2,000 cycles
+     - measured
+     - minimum
+   * - edges with ``test_mode`` high and ``scan_en`` low
+     - 2,000
+     - 2,000
+   * - producer records, all with 32 lanes
+     - 658
+     - 600
+   * - reads
+     - 701
+     - 630
+   * - edges with a write and a read, or with the same handshake as the edge before
+     - 50
+     - at most 60
+   * - spill beats sent and fill beats taken
+     - 111 and 111
+     - 100 each
+   * - data bits changed from one record to the next, written and read
+     - 1,007 and 899 of 1,024
+     - 920 and 800
+   * - bits changed from one load-store beat to the next, low and high staging SRAM
+     - 126 and 128 of 256
+     - 64
+
+The window falls short of the specification's virus. Spill and fill traffic needs dispatcher
+stalls and ring cycles, and with the gates open both cost ring traffic: launches stop in a stall,
+and each delayed ring write loses a record. Writes and reads reach about two thirds of the
+alternate-cycle rate, and 76 of the 701 responses carry error bits. Longer stalls give more
+beats and fewer reads, and without stalls no record spills at all. The 90-cycle stall gives about
+110 load-store beats per 1,000 cycles. A virus that
+meets all three conditions at once needs a load enable on the gated registers beside the gate.
 
 Beside the sign-off command, ``make signoff`` runs our own checks on the final databases and
 netlists:

@@ -17,39 +17,32 @@ sdc = ["constraints/wfb_slice.shift.sdc"]
 # PORT BUDGETS
 # Derived from the top's budgets and the north-band crossing in the plan's "Port budgets". The
 # shift mode keeps the functional budgets against its 10 ns clock, as the slice's shift SDC does.
-# The data and command inputs are driven over long wires of the top, which the SDC models by a weak
-# driver on late paths (its comment gives the reason); early paths, the clock and scan keep a BUFx4.
 [[timing.port]]
 name = ["prod_data*", "cons_data*", "cons_error*", "spine_fill*", "spine_spill*"]
 modes = ["func", "shift"]
-driver = "INVxp33_ASAP7_75t_R"
 input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["cmd_*", "rst_n", "cons_ready", "stat_*"]
 modes = ["func", "shift"]
-driver = "INVxp33_ASAP7_75t_R"
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["feed_fill_in*"]
 modes = ["func", "shift"]
-driver = "INVxp33_ASAP7_75t_R"
 input_ns = [0.0, 0.250]
 
 # The spill side gives the feedthrough 200 ps and the top's capture 200.
 [[timing.port]]
 name = ["feed_spill_out*"]
 modes = ["func", "shift"]
-driver = "INVxp33_ASAP7_75t_R"
 output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["feed_spill_in*", "feed_fill_out*"]
 modes = ["func", "shift"]
-driver = "INVxp33_ASAP7_75t_R"
 input_ns = [0.0, 0.570]
 output_ns = [0.0, 0.570]
 
@@ -78,9 +71,9 @@ name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
 # POWER
-# The workload run prints the bounds of its saturated and power-virus phases.
+# The power-virus run prints the bounds of its window.
 [power]
-workload = "test=workload,seed=1"
+workload = "test=virus,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

@@ -126,9 +126,9 @@ lib = "build/kit/lib/fakeram7_64x256.lib"
 model = ["macros/fakeram7_64x256.sv"]
 
 # POWER
-# The workload run prints the bounds of its saturated and power-virus phases.
+# The power-virus run prints the bounds of its window.
 [power]
-workload = "test=workload,seed=1"
+workload = "test=virus,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

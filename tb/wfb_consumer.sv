@@ -16,11 +16,15 @@ module wfb_consumer
   bit newest_first = 0;
   bit random_pick = 0;
   int ready_percent = 100;
+  int request_parity = -1;          // requests only at drive ticks of this parity, negative for any
   bit hold_in_reset = 0;
   int forced_slots[$];              // slots to read next, in this order
   int bad_slots[$];                 // slots to read next as bad reads
+  bit open_reads = 0;               // read open_slots in order, without asking the model
+  int open_slots[$];
 
   bit taken = 0;
+  longint ticks = 0;
   int issued = 0;
   int refused = 0;                  // cycles with a request held against cons_req_ready low
 
@@ -68,6 +72,7 @@ module wfb_consumer
   // DRIVE
   always @(posedge drive_tick) begin
     int slot;
+    ticks++;
     if (taken) begin
       cons_req_valid = 0;
       issued++;
@@ -83,6 +88,9 @@ module wfb_consumer
       end else if (forced_slots.size() > 0) begin
         if (model.readable.exists(forced_slots[0]))
           slot = forced_slots.pop_front();
+      end else if (open_reads) begin
+        if (open_slots.size() > 0 && (request_parity < 0 || ticks % 2 == request_parity))
+          slot = open_slots.pop_front();
       end else if (request_percent > 0 && chance(request_percent)) begin
         // a bad read only with credits to spare, so that it is granted before new records can be queued
         if (bad_percent > 0 && chance(bad_percent)) begin

@@ -13,6 +13,7 @@ module wfb_producer
 
   // POLICY
   int offer_percent = 0;
+  int offer_parity = -1;            // offers only at drive ticks of this parity, negative for any
   int mask_mode = 0;                // 0 all lanes, 1 random, 2 sparse with empty masks
   bit toggle_data = 0;
   bit hold_in_reset = 0;
@@ -22,6 +23,7 @@ module wfb_producer
   int serial = 0;
   int sent = 0;
   bit taken = 0;
+  longint ticks = 0;
   logic [1023:0] last_data = '0;
 
   initial begin
@@ -68,6 +70,7 @@ module wfb_producer
 
   // DRIVE
   always @(posedge drive_tick) begin
+    ticks++;
     if (taken) begin
       prod_valid = 0;
       sent++;
@@ -75,7 +78,8 @@ module wfb_producer
     end
     if (!rst_n && !hold_in_reset)
       prod_valid = 0;
-    if (!prod_valid && offer_percent > 0 && limit != 0 && chance(offer_percent)) begin
+    if (!prod_valid && offer_percent > 0 && limit != 0 && (offer_parity < 0 || ticks % 2 == offer_parity) &&
+        chance(offer_percent)) begin
       prod_data = next_data();
       prod_mask = next_mask();
       prod_tag = {8'(random32()), 16'(serial)};

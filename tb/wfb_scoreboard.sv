@@ -48,6 +48,10 @@ module wfb_scoreboard
   longint last_activity = 0;
   longint resets_seen = 0;
 
+  // The power virus opens every clock gate, which overwrites held registers. While this is set the
+  // model is not fed and no data, order or handshake check is made.
+  bit unchecked = 0;
+
   bit trace = 0;
   initial
     if ($test$plusargs("trace"))
@@ -127,7 +131,7 @@ module wfb_scoreboard
       end
     end
 
-    if (!in_reset) begin
+    if (!in_reset && !unchecked) begin
 
       // BIST
       if (next_edge >= bist_mark && ready_after_mark == NEVER && (prod_ready || cons_req_ready || lsu_fill_ready))

@@ -585,6 +585,7 @@ module wfb_tb;
     note($sformatf("test %s seed %0d clk %0.3f ns reg_clk %0.3f ns", test, seed, period_ns, reg_period_ns));
     case (test)
       "workload": test_workload();
+      "virus": test_virus();
       "latency": test_latency();
       "spill": test_spill();
       "bist": test_bist();

@@ -1,24 +1,14 @@
 // WORKLOAD
-// Every lane is written and read on alternate cycles with toggling data. The steady phase keeps the dispatcher
-// ready. The power-virus phase adds dispatcher stalls, so records spill and refill through both staging SRAMs.
+// Every lane is written and read on alternate cycles with toggling data. The dispatcher is always ready, so
+// no record spills although spilling is enabled.
 task automatic test_workload();
   longint steady = 2000;
-  longint virus = 2400;
-  int period = 600;
-  int stall = 150;
-  realtime power_from;
   longint records;
-  if ($value$plusargs("stall_period=%d", period))
-    ;
-  if ($value$plusargs("stall_length=%d", stall))
-    ;
   start();
   write_register(REG_SPILL_BASE_LO, 32'h3C5A_9600);
   write_register(REG_SPILL_BASE_HI, 32'h0000_00A5);
   configure_spill(32, 4, 1);
   ports_open();
-  lsu.ack_delay_max = 2;
-  lsu.fill_delay_max = 2;
   producer.mask_mode = 0;
   producer.toggle_data = 1;
   producer.limit = -1;
@@ -26,8 +16,6 @@ task automatic test_workload();
   consumer.request_percent = 100;
   wait_edges(400);
 
-  // steady state
-  power_from = $realtime;
   open_window(steady);
   wait_edges(int'(steady));
   records = window_total();
@@ -37,25 +25,200 @@ task automatic test_workload();
   $display("FIGURE ring_records_per_kcycle %0d", records * 1000 / steady);
   if (scoreboard.window_spills != 0)
     fail($sformatf("workload: %0d records spilled while the dispatcher was always ready", scoreboard.window_spills));
+  traffic_off();
+endtask
 
-  // power virus
-  open_window(virus);
-  repeat (int'(virus) / period) begin
-    dispatcher.stall = 1;
-    wait_edges(stall);
-    dispatcher.stall = 0;
-    wait_edges(period - stall);
+// POWER VIRUS
+// In the window test_mode is high, so every clock gate is open, producer records with all lanes and
+// toggling data alternate with consumer reads, and dispatcher stalls keep records spilling and refilling
+// while the load-store unit takes and returns every beat at once. The gates are the only load enables of
+// their registers, so with them open every held register reloads at each edge and records, launch words
+// and responses are overwritten. The scoreboard's data and order checks are therefore off for the window
+// alone, the conditions are counted at the ports instead, and a core reset ends the window before a short
+// checked run.
+logic          virus_on = 0;
+longint        virus_edges = 0;
+longint        virus_test_edges = 0;      // test_mode high and scan_en low
+longint        virus_writes = 0;
+longint        virus_full_writes = 0;
+longint        virus_reads = 0;
+longint        virus_both = 0;            // write and read at the same edge
+longint        virus_repeats = 0;         // two writes or two reads at consecutive edges
+longint        virus_write_bits = 0;      // data bits changed from the previous record
+longint        virus_responses = 0;
+longint        virus_good_responses = 0;  // without an error bit
+longint        virus_read_bits = 0;
+longint        virus_launches = 0;
+longint        virus_spill_beats = 0;
+longint        virus_acks = 0;
+longint        virus_fill_requests = 0;
+longint        virus_fill_beats = 0;
+longint        virus_stage_bits[2];       // bits changed from beat to beat in each staging SRAM's half
+logic [1:0]    virus_last = '0;           // write and read at the previous edge
+logic [1023:0] virus_written = '0;
+logic [1023:0] virus_read = '0;
+logic [511:0]  virus_beat = '0;
+
+always @(posedge sample_tick) begin
+  if (virus_on) begin
+    automatic bit write = prod_valid && prod_ready;
+    automatic bit read = cons_req_valid && cons_req_ready;
+    virus_edges++;
+    virus_test_edges += test_mode && !scan_en;
+    virus_both += write && read;
+    virus_repeats += (write && virus_last[0]) || (read && virus_last[1]);
+    virus_last = {read, write};
+    if (write) begin
+      virus_writes++;
+      virus_full_writes += prod_mask == '1;
+      virus_write_bits += $countones(prod_data ^ virus_written);
+      virus_written = prod_data;
+    end
+    virus_reads += read;
+    if (cons_valid && cons_ready) begin
+      virus_responses++;
+      virus_good_responses += cons_error == '0;
+      virus_read_bits += $countones(cons_data ^ virus_read);
+      virus_read = cons_data;
+    end
+    if (launch_valid && launch_ready) begin
+      virus_launches++;
+      consumer.open_slots.push_back(int'(launch_data[55:48]));
+    end
+    if (lsu_spill_valid && lsu_spill_ready) begin
+      virus_spill_beats++;
+      virus_stage_bits[0] += $countones(lsu_spill_data[255:0] ^ virus_beat[255:0]);
+      virus_stage_bits[1] += $countones(lsu_spill_data[511:256] ^ virus_beat[511:256]);
+      virus_beat = lsu_spill_data;
+    end
+    virus_acks += lsu_spill_ack;
+    virus_fill_requests += lsu_fill_req_valid && lsu_fill_req_ready;
+    if (lsu_fill_valid && lsu_fill_ready) begin
+      virus_fill_beats++;
+      virus_stage_bits[0] += $countones(lsu_fill_data[255:0] ^ virus_beat[255:0]);
+      virus_stage_bits[1] += $countones(lsu_fill_data[511:256] ^ virus_beat[511:256]);
+      virus_beat = lsu_fill_data;
+    end
   end
-  records = window_total();
-  note($sformatf("workload: virus window of %0d cycles, %0d producer records, %0d reads, %0d spills, %0d fills",
-                 virus, scoreboard.window_accepts, scoreboard.window_reads, scoreboard.window_spills,
-                 scoreboard.window_fills));
-  $display("FIGURE virus_records_per_kcycle %0d", records * 1000 / virus);
+end
+
+task automatic test_virus();
+  longint window = 2000;
+  int stall_period = 200;
+  int stall_length = 56;
+  int window_stall = 90;
+  int stock[$];
+  int order[$];
+  realtime power_from;
+  longint beats;
+  start();
+  write_register(REG_SPILL_BASE_LO, 32'h7E81_C300);
+  write_register(REG_SPILL_BASE_HI, 32'h0000_005D);
+  configure_spill(1, 1, 1);
+  ports_open();
+  lsu.ack_delay_max = 1;
+  lsu.fill_delay_max = 1;
+  producer.mask_mode = 0;
+  producer.toggle_data = 1;
+  producer.limit = -1;
+  producer.offer_percent = 100;
+
+  // checked lead-in with spills, then a stock of launched records
+  consumer.request_percent = 100;
+  dispatcher.stall_period = stall_period;
+  dispatcher.stall_length = stall_length;
+  wait_edges(600);
+  dispatcher.stall_period = 0;
+  consumer.request_percent = 0;
+  wait_edges(300);
+
+  // reads in launch order, first the stock
+  foreach (model.readable[slot]) begin
+    stock.push_back(slot);
+    order.push_back(model.readable[slot].id);
+  end
+  while (stock.size() > 0) begin
+    automatic int oldest = 0;
+    foreach (order[i])
+      if (order[i] < order[oldest])
+        oldest = i;
+    consumer.open_slots.push_back(stock[oldest]);
+    stock.delete(oldest);
+    order.delete(oldest);
+  end
+  note($sformatf("virus: %0d launched records in stock, %0d spills and %0d fills so far", consumer.open_slots.size(),
+                 model.total_spills, model.total_fills));
+
+  // window
+  while (consumer.cons_req_valid)
+    @(posedge drive_tick);
+  scoreboard.unchecked = 1;
+  consumer.open_reads = 1;
+  consumer.request_parity = 1;
+  producer.offer_parity = 0;
+  dispatcher.stall_period = stall_period;
+  dispatcher.stall_length = window_stall;
+  test_mode = 1;
+  wait_edges(2);
+  power_from = $realtime;
+  virus_on = 1;
+  wait_edges(int'(window));
+  virus_on = 0;
   $display("FIGURE power_from_ns %0d", longint'(power_from));
   $display("FIGURE power_to_ns %0d", longint'($realtime));
-  if (scoreboard.window_spills == 0 || scoreboard.window_fills == 0)
-    fail("workload: no spill or no fill inside the power-virus window");
+  test_mode = 0;
+
+  // counts
+  beats = virus_spill_beats + virus_fill_beats;
+  note($sformatf("virus: %0d edges, test_mode high at %0d; %0d producer records (%0d with all lanes), %0d reads, %0d edges with both, %0d repeats",
+                 virus_edges, virus_test_edges, virus_writes, virus_full_writes, virus_reads, virus_both, virus_repeats));
+  note($sformatf("virus: %0d responses (%0d without error), %0d launches, data bits changed per record %0d written and %0d read",
+                 virus_responses, virus_good_responses, virus_launches, virus_write_bits / (virus_writes > 0 ? virus_writes : 1),
+                 virus_read_bits / (virus_responses > 0 ? virus_responses : 1)));
+  note($sformatf("virus: %0d spill beats, %0d acknowledges, %0d fill requests, %0d fill beats; bits changed per beat %0d low and %0d high",
+                 virus_spill_beats, virus_acks, virus_fill_requests, virus_fill_beats,
+                 virus_stage_bits[0] / (beats > 0 ? beats : 1), virus_stage_bits[1] / (beats > 0 ? beats : 1)));
+  $display("FIGURE virus_writes_per_kcycle %0d", virus_writes * 1000 / window);
+  $display("FIGURE virus_reads_per_kcycle %0d", virus_reads * 1000 / window);
+  $display("FIGURE virus_lsu_beats_per_kcycle %0d", beats * 1000 / window);
+
+  // Every ring cycle that a spill, fill or launch fetch takes delays a producer record's ring write, which
+  // then lands in the slot that its overwritten FIFO entry names. The ring loses launches and records for
+  // it, so the minimums below are what the open gates allow, and lie about 10% under the seed's figures.
+  if (virus_test_edges != virus_edges)
+    fail($sformatf("virus: test_mode high and scan_en low at %0d of %0d edges of the window", virus_test_edges,
+                   virus_edges));
+  if (virus_both + virus_repeats > window * 3 / 100)
+    fail($sformatf("virus: %0d edges with a write and a read and %0d repeated handshakes, at most %0d together",
+                   virus_both, virus_repeats, window * 3 / 100));
+  if (virus_writes * 1000 < 300 * window || virus_reads * 1000 < 315 * window)
+    fail($sformatf("virus: %0d producer records and %0d reads in %0d cycles, expected at least 300 and 315 per 1,000",
+                   virus_writes, virus_reads, window));
+  if (virus_full_writes != virus_writes)
+    fail($sformatf("virus: %0d of %0d producer records without all 32 lanes", virus_writes - virus_full_writes,
+                   virus_writes));
+  if (virus_write_bits < 920 * virus_writes || virus_read_bits < 800 * virus_responses)
+    fail($sformatf("virus: %0d bits written and %0d read changed per record, expected at least 920 and 800",
+                   virus_write_bits / (virus_writes > 0 ? virus_writes : 1),
+                   virus_read_bits / (virus_responses > 0 ? virus_responses : 1)));
+  if (virus_spill_beats * 1000 < 50 * window || virus_fill_beats * 1000 < 50 * window)
+    fail($sformatf("virus: %0d spill beats and %0d fill beats in %0d cycles, expected at least 50 per 1,000 each",
+                   virus_spill_beats, virus_fill_beats, window));
+  if (virus_stage_bits[0] < 64 * beats || virus_stage_bits[1] < 64 * beats)
+    fail("virus: fewer than 64 of 256 bits changed per beat in a staging SRAM's half");
+
+  // checked run after a core reset
   traffic_off();
+  consumer.open_reads = 0;
+  consumer.open_slots.delete();
+  consumer.request_parity = -1;
+  producer.offer_parity = -1;
+  dispatcher.stall_period = 0;
+  core_reset(16, 0.5);
+  scoreboard.unchecked = 0;
+  wait_reset_done();
+  consumer.request_percent = 100;
+  produce_wait(64, 2000, "virus: after the reset");
 endtask
 
 // LATENCY
