@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row
 gives the failing case, its severity, the fix now in the plan and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and model properties by their model.
-Rows 13 to 17 come from a second reading of the plan.
+Rows 13 to 17 come from a second reading of the plan, and rows 18 to 26 from a reading of the first
+full pass's constraints, flow scripts and run records.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,72 @@ Rows 13 to 17 come from a second reading of the plan.
      - ``CTRL.SPILL_EN`` is cleared by reset. Base writes take effect only while it is clear and
        nothing is spilled or in flight, and are otherwise ignored and flagged.
      - ``test=registers`` (base writes ignored while enabled or busy)
+   * - 18
+     - The power workload averages a saturated phase and a spill phase with every clock gate gating
+       as in operation, so sign-off's drop is taken at well under the specified virus's power.
+     - serious
+     - ``test=virus`` holds ``test_mode`` high over its window, which opens every clock gate, while
+       full-lane records with toggling data are written on even cycles and read on odd ones and
+       spill and fill beats flow, and counts and asserts each condition; ``[power]`` at both
+       levels reads that window. Open gates make every gated register load each cycle, so the
+       window is not checked for data, and writes and reads reach about two thirds of the
+       alternate-cycle rate (runs/power_virus.rst).
+     - ``test=virus`` (its counts), sign-off power and ir at both levels
+   * - 19
+     - The drop map is black inside every slice, although the limit covers the whole strip with the
+       partitions in place and the expected hot spots are inside the slices.
+     - serious
+     - ``make strip-drop`` adds each slice's own drop to the top's drop at that slice's supply
+       terminal, draws both rails over the whole strip on one scale and fails over 2.4% of 0.7 V.
+     - ``make strip-drop`` and its four self-test cases
+   * - 20
+     - Flat timing misses setup by 87.3 ps inside ``u_slice2`` where the slice's and the top's own
+       runs pass, because the top drives the slice's inputs with edges up to 738 ps while the
+       slice's constraints assume a BUFx4 beside each pin.
+     - serious
+     - Every slice input carries an 80 ps ``max_transition`` in the slice's views, so the top's
+       repair and sign-off bound the edge, and the slow views are written with 80 ps input edges.
+       A weaker driving cell in the slice's SDC was tried and dropped (it adds its own delay to
+       every input budget).
+     - flat timing against both levels' sign-off on the same paths (not yet run on a strip with
+       this change)
+   * - 21
+     - The fill spine's budget (250 + 150 + 20 + 550 of 970 ps) leaves no margin, and the third
+       build's feedthrough missed it by 30.3 ps with a repeater pushed beside a store.
+     - serious
+     - Four repeaters a bit, the middle two behind the stores, in rows kept free between the store
+       pairs, never in a pin channel. Registering the spine at each slice's inner edge stays the
+       next step if flat timing still misses 10 ps of slack there.
+     - slice sign-off (``feed_fill_in`` to ``feed_fill_out``), flat timing
+   * - 22
+     - The routed database gets no timing repair, so hold, setup and slew misses that appear only
+       with extracted parasitics stay until sign-off; the one attempt ended at 1,049,986 router
+       violations.
+     - serious
+     - Hold delay cells stand beside their capturing pins, and clock slew is repaired after the
+       last change to a clock net. A post-route repair stage that legalizes only new and resized
+       cells and reroutes only their nets is being written.
+     - runs/top_route.rst, post-route repair trials
+   * - 23
+     - A balance pad is worth about 33 ps, so the top's registers span 94.6 ps and the skew across
+       the strip cannot land within 100 ps.
+     - serious
+     - After the pads, leaves, the slices' trunks and the SRAM clocks are trimmed by threshold
+       flavour, clock gates stand at their registers' median and the SRAM lead is 15 ps.
+     - ``make clock-skew``; on the seventh strip's global route the top's registers went from
+       701.3-753.6 to 711.7-753.5 ps
+   * - 24
+     - The slice routes at 58.3% against the specified 52%.
+     - serious
+     - The slice is 167.4 x 85.32 um, the outline that 52% gives, and the strip 879.34 x 98.82 um.
+     - ``make slice-check`` in CI (46% placed and the outline), ``make layout-check``
+   * - 25
+     - The slice's port budgets name no modes, so the first entry that matches binds in shift too.
+     - minor
+     - Each names both modes, as the shift SDC keeps the functional budgets.
+     - slice sign-off (sdc)
+   * - 26
+     - CI takes about 40 minutes against the aim of 20.
+     - minor
+     - The benches and the flow run side by side, the flow at 8 threads.
+     - CI's duration (22.5 minutes on a loaded machine)

@@ -567,3 +567,46 @@ Against the sixth strip: the top's registers span 94.6 ps at SS (120 ps), the sl
 
 The final report (6_report): 41,695 cells at the top without fill; setup -44.7 ps; 36 hold
 violations, the worst -32.2 ps (scan shift into ``fill_meta[24]``).
+
+Clock trim trials on the seventh strip's global route
+-----------------------------------------------------
+
+Runs: scratch sessions on the seventh strip's ``5_1_grt.odb`` with its global route, one thread,
+calling the balance procedures of flow/wfb_top/clock_balance.tcl directly; not flow stages.
+
+The seventh strip's registers spread over 94.6 ps at sign-off because a pad is worth 32 to 36 ps
+on the global route. A buffer's threshold flavour moves its output by a few ps, so each leaf's
+driver and the pads above it are trimmed by flavour after the pad rounds.
+
+* First try: each swap measured at once. The resizer marks a swapped cell's nets stale, and the
+  global-route estimate does not refresh them, so the swaps were judged on placement estimates.
+  After 630 swaps the registers spread from 671.7 to 761.9 ps (before: 709.6 to 779.5) and the
+  slices ended 50 to 116 ps early. The ``5_1_grt`` stage trial that ran it (flow threads 4) was
+  stopped.
+* Second try: swaps in rounds, the parasitics estimated again between rounds, a swap that left its
+  leaf further off undone. Registers 673.9 to 768.5 ps became 696.1 to 799.2 ps, worst leaf
+  81.6 ps off. The outliers were split leaves at the end of long, slow input wires (375 ps of
+  slew at ``clkbuf_split_2/A`` on the global route), which a faster flavour made later still.
+* Third try: an undone swap ends its leaf's trim, and leaves more than 25 ps off are left to the
+  pads. Normal leaves landed within 6 ps; the split leaves stayed where they were (-43 to +51 ps).
+
+The whole ``balance_on_global_route 2`` with the trim, the slew upsizing (200 ps) and the trunk
+and SRAM trim, on the same database (676 s)::
+
+    Clock: rebalancing round 2 to 717.5 ps in steps of 32.4 ps added 17 and removed 1 pads; 6031 registers 701.3 to 753.6 ps, mean 718.0 ps
+    Clock: flavour trim of 671 items kept 584 swaps and undid 56; worst 25.2 ps off
+    Clock: after the flavour trim, 6031 registers 711.7 to 753.5 ps, mean 719.1 ps
+    Clock: flavour trim of 7 items kept 7 swaps and undid 1; worst 3.3 ps off
+    Clock: u_slice0 registers at 717.4 ps late after the trunks, top registers' mean 719.1 ps late
+    Clock: u_slice2 registers at 720.0 ps late after the trunks, top registers' mean 719.1 ps late
+    Clock: u_spill_engine.u_stage_high.u_macro/clk at 701.6 ps late after realignment
+
+So on the global route the top's registers span 41.8 ps, the slices' means stand within 2 ps of
+the top's and the SRAM clocks about 15 ps ahead. The slice's own registers span 94.1 ps at SS
+(third build), which now sets most of the skew across the strip.
+
+The same stage trial ran the new hold repair, which moves each new delay cell onto the pins it
+drives: 2,565 cells after the first pass and 767 after the second, with the same slack as the
+seventh strip on that model (hold +10.0 ps, setup -151.0 ps, against +10.0 and -151.1). The clock
+gates' move to their registers' median was run on the seventh strip's global placement only
+(28 gates moved); its effect on the tree is not measured yet.
