@@ -75,6 +75,13 @@ terminals: the analysis draws each slice's whole current at one node near the sl
 that figure is the top's drop under a point load of about 55 mA. The worst top cell is
 ``clkbuf_repeat_15`` at 14.99 mV on VDD (2.1%).
 
+The whole strip (``scripts/strip_drop.py`` on those two ir folders, each slice's own drop added to
+the top's drop at its terminal; runs/img/wfb_strip_ir_virus.png)::
+
+    RESULT VDD strip        23.99 mV  3.427%  x1.25  4.284%  limit 2.4% (x1.25 3%)
+    RESULT VSS strip        25.67 mV  3.668%  x1.25  4.585%  limit 2.4% (x1.25 3%)
+    RESULT VSS u_slice2     25.67 mV  3.668%  top 20.99 mV at its pins, slice 4.68 mV at clkbuf_2_1_0_u_return.g_entry[0].entry_clk
+
 Grid trials
 -----------
 
