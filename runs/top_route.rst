@@ -610,3 +610,39 @@ drives: 2,565 cells after the first pass and 767 after the second, with the same
 seventh strip on that model (hold +10.0 ps, setup -151.0 ps, against +10.0 and -151.1). The clock
 gates' move to their registers' median was run on the seventh strip's global placement only
 (28 gates moved); its effect on the tree is not measured yet.
+
+Post-route repair trials
+------------------------
+
+Runs: scratch sessions of flow/lib/route_eco.tcl on the seventh strip's ``5_route.odb`` and the
+third slice build's, four threads; the script is not a flow stage yet.
+
+The first routed hold ECO (flow/wfb_top/hold_eco.tcl) stopped at 1,049,986 router violations at
+30% of the first pass. Its cause: while incremental global routing is open, every net that the
+resizer touches loses its wires at ``-end_incremental``, even where a change was undone (in a
+probe, 20 cells swapped and swapped back left 45 nets without wires), and that ECO ran slew repair
+and a -423 ps setup repair in that mode. Two more stops were met on the way:
+``[ERROR RSZ-0074] Failed to build tree from global routes`` (repair on a routed database builds
+trees from routes that the hold repair had changed) and ``[ERROR DRT-0218] Guide is not connected
+to design`` (nets held as special wiring kept their guides).
+
+The script now extracts the routed wires for both corners, measures both modes, takes out port-side
+hold delay cells that are short of setup, repairs hold, slew and setup with the parasitics source
+set back to placement estimates after each step, legalizes with every unchanged cell locked,
+routes only the changed nets globally, and holds every other net's wires as special wiring during
+detailed routing::
+
+    ECO before, func mode: setup -153.1 ps at slow (93 endpoints), hold -38.3 ps at fast (22 endpoints)
+    ECO before: 428 pins over the slew limit, 0 over the capacitance limit
+    ECO: 4 port-side delay cells removed
+    ECO: 212 cells added, 221 resized, 0 moved, 63 removed
+    ECO: 953 nets to route again, 43338 nets keep their wires
+        Completing 30% with 970 violations.
+    [INFO DRT-0199]   Number of violations = 3089.
+
+The router's first pass still works through every window of the die (18.8 GB at its peak on the
+top, about as much as a full route), and its violations are spread over M2 to M7, not at the new
+cells. The slice's round rerouted 1,414 nets and ended its first pass at 4,095. Both rounds were
+stopped in the router's second iteration, so there are no figures after repair. Left to try: the
+closing notes' scratch session from the DEF, routing only the changed nets and splicing their
+wires back.
