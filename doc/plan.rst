@@ -372,12 +372,13 @@ keep-out, and soft blockages keep global placement out of the top 10 um of each 
 out of the inner end beside the stores.
 
 The strip is 879.34 x 98.82 um, 8.9:1, longer than the 6:1 of the first estimate because the
-slices stand at their 52% outline and the height stays under two bump pitches (100 um). The slices stand 3.07 um above the
-south edge under a 10.43 um north band, and the outer slices 3.456 um in from the die's ends, where
-their tied-off outer feedthrough pins need room for tie cells and wires. ``u_slice0`` and
-``u_slice1`` stand on a 0.192 um grid that puts every pin on a top routing track. Mirroring moves a
-north pin to the slice's width less its offset, so ``u_slice2`` and ``u_slice3`` stand 0.036 um off
-the M5 track pitch to keep their north pins on the top's M5 tracks. Channels between neighbours are
+slices stand at their 52% outline and the height stays under two bump pitches (100 um). The slices
+stand 3.07 um above the south edge under a 10.43 um north band, and the outer slices 3.456 um in
+from the die's ends, where their tied-off outer feedthrough pins need room for tie cells and
+wires. ``u_slice0`` and ``u_slice1`` stand on a 0.192 um grid that puts every pin on a top routing
+track. Mirroring moves a north pin to the slice's width less its offset, so ``u_slice2`` and
+``u_slice3`` stand a fraction of a track off the M5 track pitch to keep their north pins on the
+top's M5 tracks. Channels between neighbours are
 about 8.2 um, and rows narrower than 7 um are removed, so the channels hold no cells. The strip's
 area stays under the 88,000 um2 of its outline goal. The top region is about 170 um wide, wider
 than planned because the top synthesized to about 28,700 cells against the
