@@ -421,15 +421,18 @@ SRAM, 38.4 mW in all). The flow and sign-off read run-time copies of the three f
 files with the internal power removed, so the estimates are not added to the kit's clock-pin
 energy.
 
-The slice grid is the M1 and M2 rails with M5 and M6 straps every 5.4 um, which take 6% of the M5
-tracks and 12% of the M6 tracks; its supply pins are the M6 straps. The top grid has M7 straps
-over the whole die, M8 straps and M9 straps. Bumps sit in two rows 25 um above and below the
-strip's centre line; VDD and VSS columns alternate every 25 um from x = 14.21 um, VDD first (32
-columns, 64 bumps), both bumps of a column are of one net, and each column has four M9 straps of
-its own net under both bumps, 1.6 um wide at a 4.0 um pitch, since the rule deck allows M9 at most
-2 um wide. M7 straps are 0.544 um wide and M8 straps 1.6 um, each at 10.8 um per
-net, and the top also has M5 and M6 straps outside the slices. Sign-off feeds the drop
-analysis at the M9 strap points under a 15 um square pad at each bump.
+The slice grid is the M1 and M2 rails with M5 straps every 2.7 um and M6 straps every 5.4 um,
+which take 12% of the M5 tracks and 12% of the M6 tracks; its supply pins are the M6 straps. Most
+of the slice's own drop is in the rails between their taps on the M5 straps, so the M5 pitch sets
+it (runs/power_virus.rst). The top grid has M7 straps over the whole die, M8 straps and M9 straps.
+Bumps sit in two rows 25 um above and below the strip's centre line; VDD and VSS columns alternate
+every 25 um from x = 14.67 um, VDD first (35 columns), both bumps of a column are of one net, and
+each column has four M9 straps of its own net under both bumps, 1.6 um wide at a 4.0 um pitch,
+since the rule deck allows M9 at most 2 um wide. M7 straps are 0.544 um wide at 10.8 um per net,
+and M8 straps 1.6 um wide at 5.4 um per net, since M8 carries nothing else and the grid generator
+allows it at most 2 um wide. The top also has M5 and M6 straps outside the slices, M5 every 2.7 um
+as in the slice. Sign-off feeds the drop analysis at the M9 strap points under a 15 um square pad
+at each bump.
 
 Clocks, resets and test
 -----------------------
