@@ -127,3 +127,44 @@ abstract gives the slice's insertion delay as 292.5 ps at the slow corner, 216.0
 the slice sign-off record.
 
 The routed slice: runs/img/wfb_slice_routed.png (cell outlines and M2 to M6).
+
+Sixth slice build
+-----------------
+
+Run: ``make slice-check slice-gds top-abstract`` with the flow of commit ``6d037e5`` (12 threads):
+the 167.4 x 85.32 um outline, store pairs 6 um apart, feedthrough repeaters behind the stores,
+M5 straps every 2.7 um, and BUFx4 drivers at every input.
+
+Two earlier tries of this build were stopped:
+
+* With an INVxp33 as the late driving cell on the data and command inputs (and first the scan
+  ports too), timing-driven placement buffered all 544 feedthrough bits and both ends of the scan
+  chains (5,375 buffers in 857 nets against 1,301 in 249), so the repeaters were not placed
+  (``Feedthrough: 0 bits buffered``) and the floorplan check failed on the chains. With those
+  fixed, global routing missed setup by 30.9 ps on the fill feedthrough, 40 ps of it the driving
+  cell's own delay, which the SDC adds to the input budget::
+
+      250.00  578.94 v input external delay ... 39.63 596.12 ^ feed_fill_in[125] (in)
+
+  The slice's constraints went back to the BUFx4, and the top bounds the edge instead.
+* With M5 straps every 2.7 um the first pin placement stopped on ``53 pins need 52 slots or
+  more``: the control pins now take 14 um of the north edge.
+
+Results so far::
+
+    ok: die 167.40 x 85.32 um, 14283 um2
+    ok: utilization 46.0% of 14011 um2
+    ok: 5545 scan flops, chain lengths 693 693 693 693 693 693 693 694
+    Feedthrough: 0 placement buffers taken off, 544 bits buffered
+    4_cts: 316 s
+    5_1_grt: 1700 s
+    globalroute__timing__setup__ws -13.8837
+    globalroute__timing__hold__ws 19.0143
+
+The worst setup path is the fill feedthrough, 158 ps from ``feed_fill_in[138]`` to
+``feed_fill_out[138]`` through four BUFx12f_SL repeaters against its 150 ps, across a slice 19 um
+wider than before; the two middle wires take 23 and 26 ps at 72 and 81 ps of slew. Detailed
+routing started at 14,720 violations and reached 2,900 and 2,407 after its first two iterations,
+each of about 20 minutes (the third build: 11,859, 2,258 and 1,579, 13 to 18 minutes), since the
+M2 to M5 via stacks now stand every 2.7 um along each rail. It was still routing when this record
+was written.

@@ -10,93 +10,75 @@ top level `wfb_top` (ring control, descriptor SRAM, launch queue, spill and fill
 
 ![Routed wfb_top](runs/img/wfb_top_routed.png)
 
-The routed strip `wfb_top`, 803.4 x 98.8 um, M2 to M7: `u_slice0` to `u_slice3` (the slices as
-abstracts, `u_slice2` and `u_slice3` mirrored) around the top region with the descriptor and the
-two staging SRAMs. The routed slice is in runs/img/wfb_slice_routed.png and the top's static drop
-at virus power in runs/img/wfb_top_ir_virus.png.
+The routed strip `wfb_top` of the seventh strip run, 803.4 x 98.8 um, M2 to M7: `u_slice0` to
+`u_slice3` (the slices as abstracts, `u_slice2` and `u_slice3` mirrored) around the top region with
+the descriptor and the two staging SRAMs. The flow now builds a longer strip, 879.34 x 98.82 um
+(8.9:1), with each slice at its 52% outline of 167.4 x 85.32 um; that strip has not been routed
+yet. The routed slice is in runs/img/wfb_slice_routed.png and the virus drop over the whole strip
+(last databases) in runs/img/wfb_strip_ir_virus.png.
 
 ## Status
 
 The RTL is frozen at commit `e12b575`. Later RTL changes need a reason from a report, a review or a
 failing test, named in their commit.
 
-Both levels are **not signed off**. Figures below come from these runs:
+Both levels are **not signed off**. This commit's flow differs from the one that built the figures
+below in the outline, the supply grids, the slice's input edges and the top's clock trim, and the
+rebuild at the new outline has not finished at both levels. Figures come from these runs:
 
-* slice: `signoff run signoff/wfb_slice.toml --record` (`SIGNOFF OPEN`: 26 checks pass; slack and
-  electrical open) on the third slice build, built at commit `024940b` and finished at commit
-  `a550964` (runs/slice_signoff.rst, "Third slice build");
-* top: `signoff run signoff/wfb_top.toml --record` on the seventh strip, built with this commit's
-  top flow from the sixth strip's tree stage (commit `2d0cb39`), on the third slice build
-  (runs/top_route.rst and runs/top_signoff.rst, "Seventh strip run"). It ended `SIGNOFF FAIL`
-  only because the clocks check, which now passes every item, still had its pending row; slack,
-  electrical and levels are open;
+* slice: `signoff run signoff/wfb_slice.toml --record` on the third slice build (148.5 um wide,
+  commit `024940b`; runs/slice_signoff.rst, "Third slice build"): slack and electrical open. The
+  sixth build, at the new outline with this commit's slice flow, passed the floorplan check at
+  46.0% placed and was in detailed routing when this commit landed (runs/slice_route.rst, "Sixth
+  slice build");
+* top: `signoff run signoff/wfb_top.toml --record` on the seventh strip (803.4 um, third slice
+  build), built with the flow of commit `2d41272` (runs/top_route.rst and runs/top_signoff.rst,
+  "Seventh strip run"): slack, electrical and levels open;
+* drop with the power virus: `signoff run --only power,ir` at both levels and `make strip-drop` on
+  the third slice build and the seventh strip (runs/power_virus.rst);
 * own checks across the hierarchy (`make flat-timing clock-skew layout-check scan-sim-top
-  xprop-sim`) on those two databases.
-
-The seventh strip balances the clock once more after the last global route, aligns the slices'
-trunks and the SRAM clocks on a common measure, repairs hold a second time and slew after that
-route (runs/top_route.rst, "Seventh strip run"). Against the sixth strip the skew across the strip
-went from 212.7 to 102.3 ps at SS and from 145.2 to 102.5 ps at FF, hold from -47.6 ps (SS) and
--63.6 ps (FF) to met at SS and -37.9 ps at FF on 20 endpoints, and port skew now passes; setup is
-worse (-45.5 ps against -14.1 ps) and 143 pins miss the slew limit (303).
-
-This commit's slice flow (four feedthrough buffers a bit, a 30% slew margin before global routing,
-hold delay cells in the threshold-swap ECO) has not completed a build: the fourth build stopped at
-sign-off on net names that the netlist readers refuse, since fixed, and the fifth was in detailed
-routing when it was stopped (runs/slice_signoff.rst).
+  xprop-sim`) on the seventh strip and third slice build.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | ring records per 1,000 cycles, saturated | at least 1,000 | 1,000 | bench `test=workload` |
 | record read latency | at most 8 cycles | 7 | bench `test=latency` |
-| BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim, 24 runs each) | top and slice sign-off |
-| setup, both modes, SS | met | slice -30.3 ps (fill feedthrough); top -45.5 ps (a fill data input behind a hold delay cell placed away from its port, 5 endpoints); flat across the strip -87.3 ps (a store data input in `u_slice2` with the top's drive) | sign-off, `make flat-timing` |
-| hold, both modes, FF | met | slice +2.6 ps; top -37.9 ps at FF (scan shift into `fill_meta[24]`, 20 endpoints), -4.0 ps at TT, met at SS; flat -37.9 ps at FF | sign-off, `make flat-timing` |
-| slice utilization | 52% | 58.3% | `make layout-check` |
-| channels between partitions | at most 10 um | 8.17 and 8.03 um | `make layout-check` |
-| SLVT share of cells | at most 35% | 13.3% of the strip's 136,132 cells | `make layout-check` |
-| skew in the `clk` domain | at most 100 ps | 102.3 ps at SS across the strip (611.4 to 713.8 ps, a staging SRAM earliest; the top's registers 614.0 to 708.6 ps), 102.5 ps at FF | `make clock-skew` |
-| static IR drop at 1.25 times virus power | 3% per rail (1.9% top, 0.5% slice) | top 1.57% VDD, 1.76% VSS; slice 0.43% | sign-off `ir` |
-| scan shift through every chain | every chain shifts | top 41 chains, 28,282 flops, pass; slice 8 chains, 5,545 flops, pass | `make scan-sim-top scan-sim-slice` |
+| BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim) | seventh strip, third slice build |
+| setup, both modes, SS | met | slice -30.3 ps (third build; sixth build at global routing -13.9 ps, the fill feedthrough); top -45.5 ps (seventh strip); flat -87.3 ps inside `u_slice2` (seventh strip) | sign-off, `make flat-timing` |
+| hold, both modes, FF | met | slice +2.6 ps (third build; sixth build at global routing +19.0 ps); top -37.9 ps at FF (seventh strip); flat -37.9 ps | sign-off, `make flat-timing` |
+| slice utilization | 52% +- 3 | 46.0% placed at the new outline (sixth build; about 52% expected routed); 58.3% routed at the old outline (third build) | `make layout-check`, `make slice-check` |
+| slice outline | at most 14,300 um2 | 167.4 x 85.32 um, 14,283 um2 | flow settings |
+| strip outline | at most 88,000 um2 | 879.34 x 98.82 um, 86,896 um2 (not yet routed) | flow settings |
+| channels between partitions | at most 10 um | 8.09 um at the new outline (floorplan); 8.17 and 8.03 um routed (seventh strip) | `make layout-check` |
+| SLVT share of cells | at most 35% | 13.3% of the strip's cells (seventh strip) | `make layout-check` |
+| skew in the `clk` domain | at most 100 ps | 102.3 ps at SS, 102.5 ps at FF (seventh strip) | `make clock-skew` |
+| static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | with `test=virus`: slice 0.753/0.669%, top 2.675/2.999%, whole strip 3.427/3.668% at virus power (4.28/4.59% at 1.25 times), last databases | sign-off `ir`, `make strip-drop` |
+| scan shift through every chain | every chain shifts | top 41 chains pass, slice 8 chains pass (seventh strip) | `make scan-sim-top scan-sim-slice` |
 | control outputs known after reset | no X | pass, both resets | `make xprop-sim` |
-| strip | about 6:1, under 100 um tall | 803.41 x 98.82 um, 8.1:1 | doc/plan.rst |
+| strip shape | about 6:1, under 100 um tall | 879.34 x 98.82 um, 8.9:1, because the slices stand at 52% and the height stays under two bump pitches | doc/plan.rst |
 
-The top's run passes lock, placement, size, grid, design, structure, crossings, equiv,
-parasitics, bench, corners, coverage, macros, gatesim, power, mutants, ir, lvs, rtl, exceptions,
-constrained, sdc, routing, drc, goals and faults, and every item of clocks; slack, electrical and
-levels are open. The slice's run passes 26 checks with slack and electrical open. No level is
-signed off.
-
-Closed: the specification, the design review table, the Murphi models, the full-size RTL of both
-levels (frozen), the testbench and reference model, SDC by level and mode, both levels through
-routing to GDS with the slice's abstract and one timing view a corner, the clock tree plans of both
-levels with the top's leaves balanced after the tree builder and again after global routing
-(runs/top_clock.rst), hold repair after global routing on the route's clock, the slices' trunks
-trimmed by threshold flavour on the routed extraction, a second balance, hold and slew repair
-after the last global route, a comparison of the flow's clock estimates with the routed extraction
-(scripts/clock_estimates.tcl and .py), a
-threshold-swap ECO stage at both levels, sign-off runs of both levels with every check, the scan
-shift and four-state reset simulations of the final netlists, flat timing, skew and final-layout
-checks across the hierarchy (each seen to fail on a broken input), the virus drop map of the strip,
-and `make signoff`.
+Closed: the specification, the design review table with rows for the first full pass's findings,
+the Murphi models, the full-size RTL of both levels (frozen), the testbench and reference model
+with the power virus, SDC by level and mode, both levels through routing to GDS with the slice's
+abstract and one timing view a corner, the clock tree plans of both levels, sign-off runs of both
+levels with every check, the scan shift and four-state reset simulations, flat timing, skew,
+final-layout and whole-strip drop checks across the hierarchy (each seen to fail on a broken
+input), the outline at 52%, and `make signoff`.
 
 Open (each in signoff/pending with its figure):
 
-* the top's hold at FF (-37.9 ps, scan shift into `fill_meta`) and setup (-45.5 ps, fill data
-  ports whose hold delay cells stand away from the pin): both need a repair on the routed
-  database, which the flow does not have yet (a routed ECO with delay cells, tried on the fourth
-  strip, was stopped at 1,049,986 router violations: flow/wfb_top/hold_eco.tcl);
-* slew at the top (143 pins at SS), worst on the net that feeds one fill gate's split leaf buffers
-  after the last balance took its pads out, and on buffers that the global-route repair added;
-* skew across the strip, 102.3 ps at SS against 100 ps: the top's own registers span 94.6 ps,
-  since a balance pad is worth about 33 ps;
-* the slice's fill feedthrough (-30.3 ps) and one store input behind a slow hold delay cell
-  (-26.9 ps), and 9 slew pins in the slice, on the third build; the fourth build's figures
-  (setup +1.3 ps with the feedthrough's parasitics missing, 36 slew pins) are in
-  runs/slice_signoff.rst;
-* the slice's utilization against 52%;
-* the slice comes out at about 24,700 routed cells and the top at about 41,700 against the plan's
-  estimates of 22,000 and 15,000 (runs/slice_synthesis.rst).
+* the strip at the new outline: the top has not been rebuilt on the new slice, so its timing,
+  skew, slew and the flat and skew checks across the hierarchy are from the seventh strip;
+* the static drop with the virus (every clock gate open) at both levels and across the strip. The
+  rebuild has denser M5 straps at both levels and M8 straps at the top, not yet measured by
+  sign-off. At the top the worst nodes are the slices' terminals, where the analysis puts each
+  slice's whole current at one node;
+* a repair stage on the routed database: flow/lib/route_eco.tcl routes only the changed nets but
+  still starts detailed routing at about 3,000 violations (runs/top_route.rst), so it is not a
+  stage yet;
+* the clock trim by threshold flavour has run on the seventh strip's global route only (top
+  registers within 41.8 ps), and the slice's own registers span 94.1 ps;
+* the fill feedthrough's 150 ps across the wider slice (sixth build at global routing: 158 ps through four BUFx12f repeaters, -13.9 ps).
 
 ## Use
 
@@ -106,8 +88,9 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through
 global placement with the floorplan check, the top's synthesis, and `signoff run --early` at both
-levels (the placed slice, the synthesized top), and ends with a count of passed and failed steps. It
-takes about 40 minutes on 15 cores.
+levels (the placed slice, the synthesized top), and ends with a count of passed and failed steps.
+The benches and the flow run side by side, the flow at 8 threads; it took 22.5 minutes on this
+machine while other runs loaded it.
 
     make signoff
 
