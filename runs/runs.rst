@@ -218,3 +218,39 @@ routing is run. Records of each run are beside this table.
      - 0 router violations after 14 iterations
      - 0
      - 41,695 cells at the top
+   * - slice_route, sixth build, first tries (weak input drivers; control pins short of slots)
+     - wfb_slice
+     - global route; pin placement
+     - -30.9 at global route (fill feedthrough, 40 ps of driving-cell delay)
+     - not read
+     - -15.8 at global route
+     - not run
+     - 0
+     - 5,375 placement buffers in 857 nets
+   * - slice_route, sixth build (167.4 um outline, M5 straps every 2.7 um)
+     - wfb_slice
+     - routed, GDS, abstract, sign-off
+     - -13.9 at global route; -29.0 finished (fill feedthrough)
+     - -345.7 finished
+     - +19.0 at global route; +12.9 finished
+     - 0 router violations after 9 iterations (14,720 at the first)
+     - 0
+     - utilization 52.3%
+   * - top_route, clock trim trials on the seventh strip's global route
+     - wfb_top
+     - global route (scratch sessions)
+     - -141.2 on that model after the balance
+     - not read
+     - -29.3 on that model
+     - not run
+     - not read
+     - top registers 711.7 to 753.5 ps after the trim
+   * - top_route, post-route repair trials on the seventh strip and third slice build
+     - wfb_top, wfb_slice
+     - detailed route of the changed nets, stopped
+     - -153.1 before repair (top)
+     - not read
+     - -38.3 before repair (top)
+     - 3,089 (top) and 4,095 (slice) after the first pass
+     - not read
+     - 212 cells added and 221 resized (top)

@@ -166,5 +166,24 @@ The worst setup path is the fill feedthrough, 158 ps from ``feed_fill_in[138]`` 
 wider than before; the two middle wires take 23 and 26 ps at 72 and 81 ps of slew. Detailed
 routing started at 14,720 violations and reached 2,900 and 2,407 after its first two iterations,
 each of about 20 minutes (the third build: 11,859, 2,258 and 1,579, 13 to 18 minutes), since the
-M2 to M5 via stacks now stand every 2.7 um along each rail. It was still routing when this record
-was written.
+M2 to M5 via stacks now stand every 2.7 um along each rail. It then took 78, 16 and 9, and converged at the
+ninth iteration (``5_route: 6211 s``). Finishing::
+
+    ECO before: setup -34.7 ps, hold 14.3 ps, 5 drivers over the slew limit
+    ECO: 254 cells swapped to a faster flavour in all
+    ECO after: setup -29.0 ps, hold 14.3 ps, 3 drivers over the slew limit
+    finish__timing__setup__ws -29.0418
+    finish__timing__setup__tns -345.683
+    finish__timing__hold__ws 12.8574
+    finish__timing__drv__max_slew 20
+    finish__design__instance__utilization 0.523107
+
+The slice routes at 52.3%, on the specified 52%. Its worst setup is still the fill feedthrough
+(``feed_fill_in[102]`` to ``feed_fill_out[102]``, -29.0 ps): at this width four repeaters take
+about 180 ps at SS against the 150 ps that the budget leaves them, and every repeater is already a
+BUFx12f in SLVT. The abstract gives an insertion delay of 265.5, 196.7 and 157.4 ps (slow,
+typical, fast), and 1,118 input pins with the 80 ps limit in each view.
+
+The feedthrough now needs either a new split of the fill budget (the top's 250 ps against the
+feedthrough's 150) or the spine registered at each slice's inner edge, which is an architecture
+change with its own review; neither is made yet.
