@@ -251,3 +251,33 @@ The fifth build, with the names fixed and a 30% slew margin at placement and the
 stopped in detailed routing (12,373, 2,292 and 1,752 violations after its first three
 iterations). Its placement passed the floorplan check (utilization 51.7% before the tree) and the
 early sign-off run; its global route read -7.3 ps of setup (the fourth build: -6.3 ps).
+
+Sixth slice build
+-----------------
+
+Run: ``signoff run signoff/wfb_slice.toml --record`` on the sixth slice build (167.4 um outline,
+M5 straps every 2.7 um, ``test=virus`` as the power workload; runs/slice_route.rst)::
+
+    FAIL  ir           2 of 3 items passed, 482 s
+            fail pending/*: nothing fails under the pending row wfb_slice:ir: remove the row
+    FAIL  clocks       8 of 10 items passed, 552 s
+            fail slew/func/TT: 63.724 ps (at most 60), u_return.g_entry[3].value[231]$_DFF_P_/CLK; 2 of 5545 pins over
+    OPEN  slack        34 of 36 items passed, 97 s
+            fail output_setup/func/SS: -0.029042 ns (at least 0), feed_fill_in[102] to feed_fill_out[102]; 45 of 1105 endpoints miss, by 0.3457 ns in all
+    OPEN  electrical   7 of 13 items passed, 96 s
+            fail slew/func/SS: 20 pins over; worst u_read.g_store[2].word[20]$_DFF_P_/SE 0.334 ns (at most 0.32)
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF FAIL wfb_slice (not signed off): 25 passed; failed: ir, clocks; open: slack, electrical
+
+The ir check fails only on its pending row: the drop now passes with every clock gate open, 0.342%
+on VDD (2.40 mV at ``clkload397``) and 0.310% on VSS (2.17 mV at a return buffer entry clock
+buffer) against 0.5%, at 34.9 mW, where the third build dropped 0.753% and 0.669% under the same
+workload. The denser M5 straps halved it, as the grid trial predicted (runs/power_virus.rst). The
+row is removed. The die-area goal passes (14,283 um2). ``make layout-check`` on this slice::
+
+    RESULT wfb_slice  utilization 52.3%: 4222 um2 of logic, 106 of taps and 3000 of SRAMs in a 14011 um2 core
+    RESULT wfb_slice  SLVT 3950 of 24507 logic cells, 16.1% (13.0% of their area)
+
+New here is the clock pin slew at the typical corner, 63.7 ps on two register clock pins of the
+return buffer against the 60 ps that sign-off allows on ASAP7, and the hold at FF passes. Open:
+the fill feedthrough (-29.0 ps, 45 outputs), 20 slew pins, and the two clock pins.
