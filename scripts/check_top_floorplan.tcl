@@ -313,9 +313,11 @@ if {$crossing == 0 || $skewed > 0} {
 pass "$crossing spine nets between slices cross straight"
 
 # BUMPS AND STRAPS
-# Each bump column has an M9 strap of its net under both bump rows, and the
-# nets alternate along the strip.
+# Each bump column has four M9 straps of its net under both bump rows, all
+# within the 15 um pad, and the nets alternate along the strip.
 set pitch 25.0
+set pad 15.0
+set straps_per_column 4
 set columns [expr {int([um [$die dx]] / $pitch)}]
 set first [expr {([um [$die dx]] - ($columns - 1) * $pitch) / 2}]
 set rows [list [expr {$height / 2 - 25.0}] [expr {$height / 2 + 25.0}]]
@@ -338,23 +340,33 @@ for {set column 0} {$column < $columns} {incr column} {
     set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
     set x [expr {$first + $column * $pitch}]
     set found 0
+    set foreign 0
     foreach strap $straps {
         lassign $strap strap_net x0 x1 y0 y1
-        if {$strap_net eq $net && $x0 < $x && $x1 > $x && $y0 <= [lindex $rows 0] && $y1 >= [lindex $rows 1]} {
+        if {$x1 <= $x - $pad / 2 || $x0 >= $x + $pad / 2} {
+            continue
+        }
+        if {$strap_net ne $net} {
+            incr foreign
+        } elseif {$y0 <= [lindex $rows 0] && $y1 >= [lindex $rows 1]} {
             incr found
         }
     }
-    if {$found != 1} {
-        fail [format "bump column at x %.2f um has %d M9 straps of %s under both rows" $x $found $net]
+    if {$found != $straps_per_column || $foreign > 0} {
+        fail [format "bump column at x %.2f um has %d M9 straps of %s under both rows and %d of the other net" \
+            $x $found $net $foreign]
     }
 }
-if {[llength $straps] != $columns} {
+if {[llength $straps] != $straps_per_column * $columns} {
     fail "[llength $straps] M9 straps for $columns bump columns"
 }
-pass "$columns bump columns, each with one M9 strap of its own net"
+pass "$columns bump columns, each with $straps_per_column M9 straps of its own net under its pad"
 
 # SCAN CHAINS
-# The flops and scan outputs that a net reaches through buffers.
+# The flops and scan outputs that a net reaches through buffers. Slew repair
+# builds buffer trees on a flop's QN where it also drives logic, and at the
+# strip of this outline the next SI of chain 32 stood more than six buffers
+# down such a tree, so the trace follows up to 16.
 proc scan_sinks {net depth} {
     set found {}
     foreach term [$net getITerms] {
@@ -366,7 +378,7 @@ proc scan_sinks {net depth} {
         set pin [[$term getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|HB)} $master] && $depth < 6} {
+        } elseif {[regexp {^(BUF|HB)} $master] && $depth < 16} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[scan_sinks [$output getNet] [expr {$depth + 1}]]
