@@ -74,3 +74,34 @@ Open after this run:
   them.
 * The top floorplan check (``make top-check``) passes: 6,102 scan flops on eight ``clk`` chains of
   753 or 754 and the ``reg_clk`` chain.
+
+Eighth strip, placement at the new outline
+------------------------------------------
+
+Run: ``make top-check top-gds`` on the sixth slice build's abstract (879.34 um strip, 167.4 um
+slices with an 80 ps limit at every input, M5 straps every 2.7 um and M8 every 5.4 um, clock
+gates moved to their registers' median after global placement), 12 threads. It was stopped in the
+tree stage when the floorplan check failed, and started again from the tree once the check was
+fixed; at this record's commit it was in that stage.
+
+::
+
+    Strip: 879.34 x 98.82 um, 8.9:1
+    Top region: 354.34 to 525.04 um, 170.70 um wide
+    Channels: 8.088 um outer, 10.428 um north band, 3.072 um south margin
+    Bumps: 35 columns from x 14.67 um, rows at y 24.41 and 74.41 um, 1008 VDD and 952 VSS feed points
+    Clock gates: 28 moved to the median of their registers
+    [INFO RSZ-0038] Inserted 3517 buffers in 1573 nets.      (seventh strip: 1822 in 524)
+    3_place: 671 s
+
+The slew repair during global placement buffered three times as many nets as on the seventh strip,
+most of them nets into the slices, which now carry the 80 ps limit. The floorplan check
+(``make top-check``) failed at first on every bump column and on chain 32: it still expected one
+M9 strap at each column's centre, where the grid has had four under each pad, and it traced a
+chain through at most six buffers, while slew repair had put chain 32's next scan input deeper in a
+buffer tree on a flop's QN. The seventh strip's placed database fails the same two items with the
+old check. With both fixed::
+
+    ok: 35 bump columns, each with 4 M9 straps of its own net under its pad
+    ok: 6102 scan flops, chain lengths 753 753 754 753 753 754 753 754 75
+    TOP FLOORPLAN CHECK PASSED
