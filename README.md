@@ -22,15 +22,16 @@ yet. The routed slice is in runs/img/wfb_slice_routed.png and the virus drop ove
 The RTL is frozen at commit `e12b575`. Later RTL changes need a reason from a report, a review or a
 failing test, named in their commit.
 
-Both levels are **not signed off**. This commit's flow differs from the one that built the figures
-below in the outline, the supply grids, the slice's input edges and the top's clock trim, and the
-rebuild at the new outline has not finished at both levels. Figures come from these runs:
+Both levels are **not signed off**. The slice has been rebuilt at the new outline with this
+commit's slice flow. The top has not: its figures below are from the seventh strip at the old
+outline, and the eighth strip (this commit's top flow on the sixth slice build) was placed and in
+its clock tree stage when this commit landed (runs/top_place.rst). Figures come from these runs:
 
-* slice: `signoff run signoff/wfb_slice.toml --record` on the third slice build (148.5 um wide,
-  commit `024940b`; runs/slice_signoff.rst, "Third slice build"): slack and electrical open. The
-  sixth build, at the new outline with this commit's slice flow, passed the floorplan check at
-  46.0% placed and was in detailed routing when this commit landed (runs/slice_route.rst, "Sixth
-  slice build");
+* slice: `signoff run signoff/wfb_slice.toml --record` on the sixth slice build, built with the
+  slice flow of commit `6d037e5` at the new outline (runs/slice_route.rst and
+  runs/slice_signoff.rst, "Sixth slice build"): 25 checks pass, ir passes with every clock gate
+  open, and the run ended `SIGNOFF FAIL` on its stale ir row (now removed) and on clock pin slew
+  at TT; slack and electrical are open;
 * top: `signoff run signoff/wfb_top.toml --record` on the seventh strip (803.4 um, third slice
   build), built with the flow of commit `2d41272` (runs/top_route.rst and runs/top_signoff.rst,
   "Seventh strip run"): slack, electrical and levels open;
@@ -43,17 +44,17 @@ rebuild at the new outline has not finished at both levels. Figures come from th
 | --- | --- | --- | --- |
 | ring records per 1,000 cycles, saturated | at least 1,000 | 1,000 | bench `test=workload` |
 | record read latency | at most 8 cycles | 7 | bench `test=latency` |
-| BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim) | seventh strip, third slice build |
-| setup, both modes, SS | met | slice -30.3 ps (third build; sixth build at global routing -13.9 ps, the fill feedthrough); top -45.5 ps (seventh strip); flat -87.3 ps inside `u_slice2` (seventh strip) | sign-off, `make flat-timing` |
-| hold, both modes, FF | met | slice +2.6 ps (third build; sixth build at global routing +19.0 ps); top -37.9 ps at FF (seventh strip); flat -37.9 ps | sign-off, `make flat-timing` |
-| slice utilization | 52% +- 3 | 46.0% placed at the new outline (sixth build; about 52% expected routed); 58.3% routed at the old outline (third build) | `make layout-check`, `make slice-check` |
+| BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim) | seventh strip, sixth slice build |
+| setup, both modes, SS | met | slice -29.0 ps on 45 fill feedthrough outputs (sixth build); top -45.5 ps (seventh strip); flat -87.3 ps inside `u_slice2` (seventh strip) | sign-off, `make flat-timing` |
+| hold, both modes, FF | met | slice met (sixth build); top -37.9 ps at FF (seventh strip); flat -37.9 ps | sign-off, `make flat-timing` |
+| slice utilization | 52% +- 3 | 52.3% routed (sixth build); 46.0% placed | `make layout-check`, `make slice-check` |
 | slice outline | at most 14,300 um2 | 167.4 x 85.32 um, 14,283 um2 | flow settings |
 | strip outline | at most 88,000 um2 | 879.34 x 98.82 um, 86,896 um2 (not yet routed) | flow settings |
 | channels between partitions | at most 10 um | 8.09 um at the new outline (floorplan); 8.17 and 8.03 um routed (seventh strip) | `make layout-check` |
 | SLVT share of cells | at most 35% | 13.3% of the strip's cells (seventh strip) | `make layout-check` |
 | skew in the `clk` domain | at most 100 ps | 102.3 ps at SS, 102.5 ps at FF (seventh strip) | `make clock-skew` |
-| static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | with `test=virus`: slice 0.753/0.669%, top 2.675/2.999%, whole strip 3.427/3.668% at virus power (4.28/4.59% at 1.25 times), last databases | sign-off `ir`, `make strip-drop` |
-| scan shift through every chain | every chain shifts | top 41 chains pass, slice 8 chains pass (seventh strip) | `make scan-sim-top scan-sim-slice` |
+| static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | with `test=virus` (all clock gates open): slice 0.342/0.310% (sixth build); top 2.675/2.999% and whole strip 3.427/3.668% at virus power, 4.28/4.59% at 1.25 times (seventh strip, third slice build) | sign-off `ir`, `make strip-drop` |
+| scan shift through every chain | every chain shifts | top 41 chains pass (seventh strip), slice 8 chains pass (third slice build) | `make scan-sim-top scan-sim-slice` |
 | control outputs known after reset | no X | pass, both resets | `make xprop-sim` |
 | strip shape | about 6:1, under 100 um tall | 879.34 x 98.82 um, 8.9:1, because the slices stand at 52% and the height stays under two bump pitches | doc/plan.rst |
 
@@ -69,16 +70,16 @@ Open (each in signoff/pending with its figure):
 
 * the strip at the new outline: the top has not been rebuilt on the new slice, so its timing,
   skew, slew and the flat and skew checks across the hierarchy are from the seventh strip;
-* the static drop with the virus (every clock gate open) at both levels and across the strip. The
-  rebuild has denser M5 straps at both levels and M8 straps at the top, not yet measured by
-  sign-off. At the top the worst nodes are the slices' terminals, where the analysis puts each
-  slice's whole current at one node;
+* the static drop with the virus (every clock gate open) at the top and across the strip. The
+  slice now passes with M5 straps every 2.7 um; the top's denser M5 and M8 straps are not yet
+  measured by sign-off. At the top the worst nodes are the slices' terminals, where the analysis
+  puts each slice's whole current at one node;
 * a repair stage on the routed database: flow/lib/route_eco.tcl routes only the changed nets but
   still starts detailed routing at about 3,000 violations (runs/top_route.rst), so it is not a
   stage yet;
 * the clock trim by threshold flavour has run on the seventh strip's global route only (top
   registers within 41.8 ps), and the slice's own registers span 94.1 ps;
-* the fill feedthrough's 150 ps across the wider slice (sixth build at global routing: 158 ps through four BUFx12f repeaters, -13.9 ps).
+* the fill feedthrough's 150 ps across the wider slice (sixth build: -29.0 ps, about 180 ps through four BUFx12f repeaters against 150), the slice's 20 slew pins and two clock pins 3.7 ps over the 60 ps clock slew limit at TT.
 
 ## Use
 
