@@ -281,3 +281,7 @@ row is removed. The die-area goal passes (14,283 um2). ``make layout-check`` on 
 New here is the clock pin slew at the typical corner, 63.7 ps on two register clock pins of the
 return buffer against the 60 ps that sign-off allows on ASAP7, and the hold at FF passes. Open:
 the fill feedthrough (-29.0 ps, 45 outputs), 20 slew pins, and the two clock pins.
+
+``make scan-sim-slice`` on the sixth build's final netlist::
+
+    scan-sim wfb_slice: PASS, 8 chains, 8 on clk (693/694), 5545 flops, 7 inverting, 4260 shifts of random, 0, 1, 01 and random patterns (40 s)

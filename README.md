@@ -54,7 +54,7 @@ its clock tree stage when this commit landed (runs/top_place.rst). Figures come 
 | SLVT share of cells | at most 35% | 13.3% of the strip's cells (seventh strip) | `make layout-check` |
 | skew in the `clk` domain | at most 100 ps | 102.3 ps at SS, 102.5 ps at FF (seventh strip) | `make clock-skew` |
 | static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | with `test=virus` (all clock gates open): slice 0.342/0.310% (sixth build); top 2.675/2.999% and whole strip 3.427/3.668% at virus power, 4.28/4.59% at 1.25 times (seventh strip, third slice build) | sign-off `ir`, `make strip-drop` |
-| scan shift through every chain | every chain shifts | top 41 chains pass (seventh strip), slice 8 chains pass (third slice build) | `make scan-sim-top scan-sim-slice` |
+| scan shift through every chain | every chain shifts | top 41 chains pass (seventh strip), slice 8 chains and 5,545 flops pass (sixth slice build) | `make scan-sim-top scan-sim-slice` |
 | control outputs known after reset | no X | pass, both resets | `make xprop-sim` |
 | strip shape | about 6:1, under 100 um tall | 879.34 x 98.82 um, 8.9:1, because the slices stand at 52% and the height stays under two bump pitches | doc/plan.rst |
 
