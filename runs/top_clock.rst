@@ -136,3 +136,19 @@ trial of those procedures on the fourth strip's 5_1_grt.odb, on M3 placement est
 top's registers from 578.4 to 660.1 ps to 586.8 to 635.7 ps with 31 pads added and 146 removed;
 the leaves left late have no pads to take out. (That trial ran in a scratch session, not from a
 committed script.)
+
+Eighth strip tree
+-----------------
+
+Run: ``make top-gds`` tree stage on the eighth strip (new outline, sixth slice build's abstract with
+265.5 ps of insertion at SS), 748 s::
+
+    Clock: before balancing, 6031 registers 566.3 to 790.4 ps, mean 654.0 ps
+    Clock: balancing round 2 to 790.2 ps in steps of 26.1 ps placed 110 buffers; 6031 registers 717.4 to 803.2 ps, mean 787.8 ps
+    Clock: u_slice1 trunk padded by 9 buffers
+    Clock: top registers 748.2 ps, slice pins u_slice0 453.384033 u_slice1 423.894012 u_slice2 420.333282 u_slice3 449.105042 after balancing
+
+These are placement estimates; the balance is made again on the global route. The stage's own
+metric (``cts__timing__setup__ws -776.459``) is read before the post-tree script re-reads the
+constraints and repairs, as on the seventh strip (-565.9). The global-route stage was running when
+this record was written.
