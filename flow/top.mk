@@ -98,7 +98,7 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) rtl/wfb_slice.sv $(addprefix $(KIT_BUILD)/lib/,fa
   constraints/wfb_top.func.sdc flow/wfb_top/rtl_files.py flow/lib/config_section.awk
 TOP_FLOORPLAN_INPUTS := $(SLICE_ABSTRACT)/abstract.key flow/lib/scan.tcl flow/lib/pins.tcl $(wildcard flow/lib/top_*.tcl) \
   $(addprefix flow/wfb_top/,floorplan.tcl tapcell.tcl pdn.tcl pins.tcl layer_rc.tcl)
-TOP_PLACE_INPUTS := flow/lib/scan.tcl $(wildcard flow/lib/top_*.tcl) flow/wfb_top/place.tcl flow/wfb_top/place_repair.tcl
+TOP_PLACE_INPUTS := flow/lib/scan.tcl $(wildcard flow/lib/top_*.tcl) flow/wfb_top/place.tcl flow/wfb_top/place_repair.tcl flow/wfb_top/margins.tcl
 
 top-synth: kit-libs slice-ports
 	$(call run_top_stage,$(TOP_DIR),1_synth,,$(TOP_SYNTH_INPUTS),$(TOP_DIR)/1_2_yosys.v,\
@@ -112,9 +112,9 @@ top-place: top-floorplan
 	$(call run_top_stage,$(TOP_DIR),3_place,$(TOP_DIR)/2_floorplan.key,$(TOP_PLACE_INPUTS),$(TOP_DIR)/3_place.odb,\
 	  $(TOP_ORFS) do-place,PLACEMENT)
 
-TOP_CTS_INPUTS := flow/lib/clock_tree.tcl flow/wfb_top/clock.tcl flow/wfb_top/clock_repair.tcl flow/lib/clock_balance.tcl \
+TOP_CTS_INPUTS := flow/wfb_top/margins.tcl flow/lib/clock_tree.tcl flow/wfb_top/clock.tcl flow/wfb_top/clock_repair.tcl flow/lib/clock_balance.tcl \
   flow/wfb_top/delay_cells.tcl $(SLICE_ABSTRACT)/wfb_slice_slow.insertion
-TOP_GRT_INPUTS := flow/wfb_top/route.tcl flow/wfb_top/delay_cells.tcl flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl \
+TOP_GRT_INPUTS := flow/wfb_top/margins.tcl flow/wfb_top/route.tcl flow/wfb_top/delay_cells.tcl flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl \
   $(SLICE_ABSTRACT)/wfb_slice_slow.insertion
 
 top-cts: top-place

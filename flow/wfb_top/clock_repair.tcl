@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] margins.tcl]
 source [file join [file dirname [info script]] .. lib clock_tree.tcl]
 
 set block [ord::get_db_block]
@@ -122,7 +123,7 @@ proc repeat_far_loads {root max_um rounds gate_master} {
 foreach clock {clk reg_clk} {
     puts "Clock: [repeat_far_loads [[$block findBTerm $clock] getNet] 40.0 3 BUFx8_ASAP7_75t_L] halfway repeaters added on $clock"
 }
-detailed_placement
+legalize_top
 estimate_parasitics -placement
 set clk_root [[$block findBTerm clk] getNet]
 lassign [clock_spread $clk_root] count lowest mean highest
@@ -132,7 +133,7 @@ set balance_target [latest_leaf_mean $clk_root]
 set balance_step [pad_step $clk_root BUFx4_ASAP7_75t_L]
 for {set round 1} {$round <= 2} {incr round} {
     set placed [balance_leaves $clk_root $balance_target $balance_step BUFx4_ASAP7_75t_L]
-    detailed_placement
+    legalize_top
     estimate_parasitics -placement
     lassign [clock_spread $clk_root] count lowest mean highest
     puts [format "Clock: balancing round %d to %.1f ps in steps of %.1f ps placed %d buffers; %d registers %.1f to %.1f ps, mean %.1f ps" \
@@ -149,7 +150,7 @@ report_clock_leaves $clk_root 5
 # registers' and hold repair added 1,299 to 2,720 buffers where it had added
 # 110.
 attach_macros_ahead $clk_root $::wfb_ram_clocks BUFx12f_ASAP7_75t_L 60.0
-detailed_placement
+legalize_top
 estimate_parasitics -placement
 
 # ROOT DELAY
@@ -173,7 +174,7 @@ foreach record $::wfb_slice_clocks {
     set count [build_trunk $port_net $iterm BUFx12f_ASAP7_75t_L [list $port_x $band_y] 60.0 "clkbuf_trunk_$inst_name"]
     puts "Clock: $inst_name/$pin_name on a trunk of $count buffers"
 }
-detailed_placement
+legalize_top
 
 # BALANCE
 # The slices' mean register latency is the trunk's arrival at the pin plus
@@ -242,7 +243,7 @@ if {$root_pad > 0} {
     insert_chain $port_net $root_pad $pad_master [list $port_x $band_y] clkbuf_root_pad $root_loads
 }
 puts "Clock: top tree delayed by $root_pad buffers"
-detailed_placement
+legalize_top
 estimate_parasitics -placement
 puts [format "Clock: top registers %.1f ps, slice pins %s after balancing" [mean_clock_arrival clk slow] [slice_arrivals]]
 
@@ -262,4 +263,4 @@ report_clock_skew -digits 1
 # parasitics over placement estimates.
 repair_design_helper
 repair_timing_helper -setup
-detailed_placement
+legalize_top

@@ -50,6 +50,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_ABSTRACT)/w
 export TOP_CHANNEL = 8.0
 export TOP_SOUTH_MARGIN = 3.0
 export TOP_END_MARGIN = 3.456
+# Rows between the inner channels and the macros beside them (floorplan.tcl).
+export TOP_SPINE_COLUMN = 10.0
 export DIE_AREA = 0 0 879.336 98.82
 export CORE_AREA = 0 0.27 879.336 98.55
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl

@@ -128,13 +128,26 @@ if {[llength $low_stage] != 1 || [llength $high_stage] != 1 || [llength $descrip
     error "expected two staging SRAMs and one descriptor, found $stages and $descriptors"
 }
 
+# SPINE COLUMNS
+# Each inner slice has about 1,130 spine and feedthrough pins on its inner
+# edge, spread evenly over its height. With the descriptor and the east
+# staging SRAM flush against the inner channels, about 600 of them faced a
+# macro: the tenth strip's repairs put their buffers in the 3 um south margin
+# under the slice's corner (58 under u_slice2, 57 under u_slice1), since the
+# channel's short rows are dropped, and its second global route overflowed
+# 4,500 times in the tiles of u_slice2's south-west corner. A column of rows
+# TOP_SPINE_COLUMN wide between each of these macros and its channel gives
+# those pins' drivers and buffers room beside them, at their height; with the
+# channel it makes one row piece of the column's width plus 6 um.
+set spine_column $::env(TOP_SPINE_COLUMN)
+
 # Bits 255:0 to the west, so that the LSU data runs west to east.
-set east_stage_x [on_grid [expr {$region_right - $stage_width}] $pin_grid down]
+set east_stage_x [on_grid [expr {$region_right - $spine_column - $stage_width}] $pin_grid down]
 set west_stage_x [on_grid [expr {$east_stage_x - $register_channel - $stage_width}] $pin_grid down]
 place_macro -macro_name $low_stage -location [list $west_stage_x $slice_bottom] -orientation MY -exact
 place_macro -macro_name $high_stage -location [list $east_stage_x $slice_bottom] -orientation R0 -exact
 place_macro -macro_name [lindex $descriptors 0] \
-    -location [list [on_grid $region_left $pin_grid up] $slice_bottom] -orientation MY -exact
+    -location [list [on_grid [expr {$region_left + $spine_column}] $pin_grid up] $slice_bottom] -orientation MY -exact
 
 # KEEP-OUTS
 set keepout 1.0

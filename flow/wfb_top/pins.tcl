@@ -91,18 +91,30 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 # SOUTH EDGE BELOW THE TOP REGION
 # LSU data under the staging pair, spill and fill bits interleaved in bit
 # order. LSU control, addresses and test pins to the west of it, under the
-# descriptor.
+# descriptor. Both keep clear of the spine columns beside the inner channels
+# (floorplan.tcl): the tenth strip's data pins ran to 2 um from u_slice2,
+# with their input buffers in the corner where its second global route
+# overflowed.
 set stage_left $gap_right
+set stage_right $gap_left
+set descriptor_left $gap_right
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-        set stage_left [expr {min($stage_left, [microns [[$inst getBBox] xMin]])}]
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256 {
+            set stage_left [expr {min($stage_left, [microns [$box xMin]])}]
+            set stage_right [expr {max($stage_right, [microns [$box xMax]])}]
+        }
+        fakeram_256x64 {
+            set descriptor_left [microns [$box xMin]]
+        }
     }
 }
 set data {}
 for {set bit 0} {$bit < 512} {incr bit} {
     lappend data "lsu_spill_data\[$bit\]" "lsu_fill_data\[$bit\]"
 }
-place_edge_pins $data south [layer_slots M5 $stage_left [expr {$gap_right - 2.0}] 1]
+place_edge_pins $data south [layer_slots M5 $stage_left $stage_right 1]
 
 set control {lsu_spill_valid lsu_spill_ready lsu_spill_ack}
 lappend control {*}[bus_bits lsu_spill_addr 48]
@@ -111,7 +123,7 @@ lappend control lsu_fill_valid lsu_fill_ready test_mode scan_en
 for {set chain 32} {$chain <= 40} {incr chain} {
     lappend control "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_edge_pins $control south [layer_slots M5 [expr {$gap_left + 2.0}] [expr {$stage_left - 2.0}] 2]
+place_edge_pins $control south [layer_slots M5 $descriptor_left [expr {$stage_left - 2.0}] 2]
 
 # Slots whose pin keeps the spacing that the layer's spacing table asks from
 # a supply wire of that wire's width. The shared slot search keeps one track

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] margins.tcl]
 # FUNCTIONAL TIMING REPAIR
 # The flow's constraints leave scan enable free, which would time the shift
 # paths at the core clock. Repair here sees the functional mode only, with
@@ -7,6 +8,6 @@ unset -nocomplain ::env(WFB_SCAN_FREE)
 read_sdc $::env(WFB_TOP_SDC)
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-detailed_placement
+legalize_top
 check_placement
 estimate_parasitics -placement

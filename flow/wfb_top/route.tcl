@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] margins.tcl]
 # GLOBAL ROUTING
 # M7 carries the strip's long wires above the slices, so it keeps more of
 # its tracks than the crowded lower layers around the top region.
@@ -139,7 +140,7 @@ proc repair_timing_helper {args} {
     repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper \
         -max_buffer_percent 40 {*}$args
     report_slacks "after hold repair, same model"
-    detailed_placement
+    legalize_top
 
     do_global_route ""
     reestimate_global_route
@@ -157,7 +158,7 @@ proc repair_timing_helper {args} {
     repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper \
         -max_buffer_percent 40 {*}$args
     report_slacks "after the second hold repair, clock nets on the global route"
-    detailed_placement
+    legalize_top
     global_route -end_incremental -congestion_iterations 5 -allow_congestion
     reestimate_global_route
     report_slacks "after the second hold repair, global route"
@@ -233,7 +234,7 @@ proc align_trunks_and_macros {root step pad_master} {
     global_route -start_incremental
     align_slice_trunks $late [expr {$insertion / $scale}] $step $pad_master
     realign_macros $late [expr {$::wfb_macro_lead / $scale}] $step $pad_master
-    detailed_placement
+    legalize_top
     global_route -end_incremental
     reestimate_global_route
     lassign [clock_spread $root] count lowest late highest
@@ -296,7 +297,7 @@ proc balance_on_global_route {rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         global_route -start_incremental
         lassign [rebalance_leaves $root $target $step $pad_master] added removed
-        detailed_placement
+        legalize_top
         global_route -end_incremental
         reestimate_global_route
         lassign [clock_spread $root] count lowest mean highest
@@ -322,7 +323,7 @@ proc upsize_on_global_route {root} {
     for {set round 1} {$round <= 3} {incr round} {
         global_route -start_incremental
         set changed [upsize_slow_clock_drivers $root 200.0]
-        detailed_placement
+        legalize_top
         global_route -end_incremental
         reestimate_global_route
         puts "Clock: slew round $round made $changed clock buffers larger"
