@@ -594,7 +594,17 @@ set attempt 0
 while {[catch {detailed_route {*}$arguments} message]} {
     # A pin that lost its access point to a new neighbour stops the router
     # (DRT-1231). That pin's net loses its wires too, keeps its guides, and
-    # the router runs again.
+    # the router runs again. The stopped call has already written wires, with
+    # their violations, for the nets that it was routing; the next call would
+    # take those as fixed, and the first trial's second call kept the 304
+    # violations of the stopped one from its first iteration to its 64th. So
+    # every net routed again loses those wires as well.
+    foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     set handle [open $::env(LOG_DIR)/6_route_eco_apply.log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
