@@ -91,7 +91,7 @@ to_ns = "power_to_ns"
 
 # PLANTED FAULTS
 [[fault]]
-patch = "tests/faults/parity_low_unchecked.patch"
+patch = "tests/cases/faults/parity_low_unchecked.patch"
 fails = "bench:run/test=parity,seed=6"
 
 # SCAN

@@ -134,11 +134,11 @@ to_ns = "power_to_ns"
 
 # PLANTED FAULTS
 [[fault]]
-patch = "tests/faults/staging_bit_stuck.patch"
+patch = "tests/cases/faults/staging_bit_stuck.patch"
 fails = "bench:run/test=bist,seed=4"
 
 [[fault]]
-patch = "tests/faults/parity_low_unchecked.patch"
+patch = "tests/cases/faults/parity_low_unchecked.patch"
 fails = "bench:run/test=parity,seed=6"
 
 # SCAN

@@ -34,7 +34,7 @@ legalized long-wire repair buffers in the margin under the slice (runs/top_route
 strip, global route"). Sign-off's drop item at the top stays open as a fault of the tool: its solver draws each
 hardened slice's whole current at the midpoints of the slice's M6 supply straps. Our check
 `make strip-ir` stands in for it and spreads that current over the straps (1.570/1.761% against
-0.687/0.599% on the eighth strip's sign-off at workload power, runs/power_virus.rst). Figures in
+0.687/0.599% on the seventh strip's sign-off at workload power, runs/power_virus.rst). Figures in
 the table come from these runs:
 
 * slice: `signoff run signoff/wfb_slice.toml --record` on the seventh slice build, built with the
@@ -46,7 +46,7 @@ the table come from these runs:
   "Seventh strip run"): slack, electrical and levels open;
 * drop with the power virus: `signoff run --only power,ir` at both levels and `make strip-drop` on
   the third slice build and the seventh strip (runs/power_virus.rst); the spread-current figures
-  from `make strip-ir` on a copy of the eighth strip's sign-off (workload power);
+  from `make strip-ir` on a copy of the seventh strip's sign-off (workload power);
 * own checks across the hierarchy (`make flat-timing clock-skew layout-check scan-sim-top
   xprop-sim`) on the seventh strip and third slice build.
 
@@ -63,7 +63,7 @@ the table come from these runs:
 | channels between partitions | at most 10 um | 8.09 um at the new outline (floorplan); 8.17 and 8.03 um routed (seventh strip) | `make layout-check` |
 | SLVT share of cells | at most 35% | 13.3% of the strip's cells (seventh strip) | `make layout-check` |
 | skew in the `clk` domain | at most 100 ps | 102.3 ps at SS, 102.5 ps at FF (seventh strip) | `make clock-skew` |
-| static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | with `test=virus` (all clock gates open): slice 0.338/0.300% (seventh build); top 2.675/2.999% and whole strip 3.427/3.668% at virus power, 4.28/4.59% at 1.25 times (seventh strip, third slice build, slice current drawn at its terminal). With the slice current spread over its straps (`make strip-ir`, eighth strip, workload power, not the virus): top 0.687/0.599%, whole strip 0.687/0.692% | sign-off `ir` (top: tool fault, open), `make strip-ir`, `make strip-drop` |
+| static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | with `test=virus` (all clock gates open): slice 0.338/0.300% (seventh build); top 2.675/2.999% and whole strip 3.427/3.668% at virus power, 4.28/4.59% at 1.25 times (seventh strip, third slice build, slice current drawn at its terminal). With the slice current spread over its straps (`make strip-ir`, seventh strip, workload power, not the virus): top 0.687/0.599%, whole strip 0.687/0.692% | sign-off `ir` (top: tool fault, open), `make strip-ir`, `make strip-drop` |
 | scan shift through every chain | every chain shifts | top 41 chains pass (seventh strip), slice 8 chains and 5,545 flops pass (seventh slice build) | `make scan-sim-top scan-sim-slice` |
 | control outputs known after reset | no X | pass, both resets | `make xprop-sim` |
 | strip shape | about 6:1, under 100 um tall | 879.34 x 98.82 um, 8.9:1, because the slices stand at 52% and the height stays under two bump pitches | doc/plan.rst |
@@ -138,4 +138,4 @@ Only a `SIGNOFF PASS` from it counts as signed off.
 | designs/ | design descriptions read by `signoff` |
 | doc/ | plan, interface, design review |
 | runs/ | run table, run records and pictures |
-| tests/ | planted faults, scan shift and four-state reset simulations of the netlists |
+| tests/ | test inputs in tests/cases/ (planted-fault patches), scan shift and four-state reset simulations of the netlists |
