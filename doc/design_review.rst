@@ -160,7 +160,7 @@ full pass's constraints, flow scripts and run records.
        The top's drop comes from ``make strip-ir``, which spreads each slice's power over its M6
        pin straps by the slice's own via currents, because sign-off's solver draws a hardened
        block's whole current at its strap midpoints (1.570/1.761% there against 0.687/0.599%
-       spread, eighth strip, workload power); sign-off's top drop item stays open for that reason.
+       spread, seventh strip, workload power); sign-off's top drop item stays open for that reason.
      - ``make strip-drop`` and its four self-test cases, ``make strip-ir`` and its two
    * - 20
      - Flat timing misses setup by 87.3 ps inside ``u_slice2`` where the slice's and the top's own

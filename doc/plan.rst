@@ -466,7 +466,7 @@ layer resistances, but sets each slice to no power and draws the slice's power t
 placeholder loads on its M6 pin straps. There is one load at each M5 to M6 via of the slice's
 drop run, which is fed at those straps, and each load takes the share of the slice's power that
 its via carries. Without the loads the check gives sign-off's figure to within 0.02 mV. On the
-eighth strip's top sign-off (workload power, 100.1 mW) the worst drop falls from 1.57% (VDD) and
+seventh strip's top sign-off (workload power, 100.1 mW) the worst drop falls from 1.57% (VDD) and
 1.76% (VSS) to 0.69% and 0.60%, on the top's macro clock buffers at x = 424.7 um, and the slices'
 straps reach at most 0.38% and 0.40%. The via shares of that run come from the virus run of
 another slice build of the same size, so these figures are estimates.

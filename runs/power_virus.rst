@@ -131,7 +131,7 @@ Open after these runs:
 The slices' current at the top
 ------------------------------
 
-Runs: OpenROAD's ``analyze_power_grid`` in scratch sessions on a copy of the eighth strip's top
+Runs: OpenROAD's ``analyze_power_grid`` in scratch sessions on a copy of the seventh strip's top
 sign-off (database, instance powers and feed points as that run had them, ``test=workload``,
 100.1 mW, each slice 20.61 mW), two threads; then ``make strip-ir`` and ``make strip-drop`` on the
 same copy.
