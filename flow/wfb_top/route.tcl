@@ -124,6 +124,48 @@ proc report_slacks {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
+# HOLD MISSES BY KIND
+# Counts of the hold endpoints before repair by start and end, so that the
+# run's log shows where the delay cells will go.
+proc pin_kind {pin} {
+    if {[sta::Pin_is_top_level_port $pin]} {
+        return port
+    }
+    set inst [sta::Pin_instance $pin]
+    set cell [get_full_name [get_lib_cells -of_objects $inst]]
+    if {[string match */wfb_slice $cell]} {
+        return slice
+    }
+    if {[string match */fakeram* $cell]} {
+        return sram
+    }
+    return register
+}
+
+proc report_hold_groups {limit} {
+    set groups {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+        set end_pin [get_property $path_end endpoint]
+        set start_pin [get_property $path_end startpoint]
+        set key "[pin_kind $start_pin] to [pin_kind $end_pin]"
+        set slack [get_property $path_end slack]
+        if {![dict exists $groups $key]} {
+            dict set groups $key [list 0 0.0 ""]
+        }
+        lassign [dict get $groups $key] count worst example
+        incr count
+        if {$slack < $worst} {
+            set worst $slack
+            set example "[get_full_name $start_pin] -> [get_full_name $end_pin]"
+        }
+        dict set groups $key [list $count $worst $example]
+    }
+    dict for {key figures} $groups {
+        lassign $figures count worst example
+        puts [format "Hold: %-22s %5d endpoints, worst %.1f ps (%s)" $key $count $worst $example]
+    }
+}
+
 proc repair_timing_helper {args} {
     set ::clock_tree_built 1
     read_sdc $::env(WFB_TOP_SDC)
@@ -137,6 +179,7 @@ proc repair_timing_helper {args} {
         read_spef -corner $corner $path
     }
     report_slacks "clock nets on the global route, data nets on placement estimates"
+    report_hold_groups 20000
     repair_hold_with_delay_cells wfb_flow_repair_timing_helper wfb_flow_repair_design_helper \
         -max_buffer_percent 40 {*}$args
     report_slacks "after hold repair, same model"
