@@ -7,6 +7,7 @@ include flow/top.mk
 include model/model.mk
 include tests/netlist/netlist.mk
 include scripts/own_checks.mk
+include scripts/handoff.mk
 
 SIGNOFF := signoff run
 
