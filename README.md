@@ -117,6 +117,27 @@ scan shift through every chain, the four-state reset run), and ends with a count
 PASS` counts as a pass. It takes several hours. `make model` runs the Murphi models (needs the
 Debian package rumur; outside CI). `build/` holds every result and can be removed at any time.
 
+    make handoff
+
+writes the hand-off views into build/handoff/ from the final databases of both levels (make
+variables `HANDOFF_TOP_DB`, `HANDOFF_SLICE_DB` and the GDS and slice views name other sources),
+with a MANIFEST of checksums. None of them is committed.
+
+| view | file in build/handoff/ | made by |
+| --- | --- | --- |
+| top layout, four slices merged | wfb_top.gds | the top flow's final stage, checked for four `wfb_slice` instances |
+| abstracts | wfb_slice.lef, wfb_top.lef | slice abstract stage; `write_abstract_lef` on the top |
+| timing views, SS and FF | wfb_slice_slow.lib, wfb_slice_fast.lib, wfb_top_slow.lib, wfb_top_fast.lib | `write_timing_model`, one corner a session |
+| netlists | wfb_slice.v, wfb_top.v | `write_verilog` |
+| parasitics, SS and FF | wfb_slice_{slow,fast}.spef, wfb_top_{slow,fast}.spef | the kit's RCX rules (one process corner, so both files hold the same extraction) |
+| constraints by mode | wfb_slice.{func,shift}.sdc, wfb_top.{func,shift}.sdc | `write_sdc` after reading constraints/ |
+
+The target stops when a view is missing or empty, or when the top's slice differs from the slice
+in outline or pins. It does so on this commit's databases (the top's final database is the 803.4
+um strip around the 148.5 um slice), so no hand-off has been made yet. The SRAM views are
+typical-only, so every timing view and figure that rests on them is an estimate. The chip team's
+notes are in doc/integration.rst.
+
 ## Tools
 
 The project needs the installed tools and nothing from outside its checkout: OpenROAD and the
@@ -136,6 +157,6 @@ Only a `SIGNOFF PASS` from it counts as signed off.
 | scripts/ | kit view copies, floorplan and layout checks, flat timing and skew, CI and sign-off steps |
 | signoff/ | sign-off configuration and the locked limits |
 | designs/ | design descriptions read by `signoff` |
-| doc/ | plan, interface, design review |
+| doc/ | plan, interface, design review, integration notes |
 | runs/ | run table, run records and pictures |
 | tests/ | test inputs in tests/cases/ (planted-fault patches), scan shift and four-state reset simulations of the netlists |
