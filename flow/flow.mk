@@ -107,14 +107,24 @@ slice-route: slice-grt
 	$(call run_stage,5_route,$(SLICE_DIR)/5_1_grt.key,/dev/null,$(SLICE_DIR)/5_route.odb,\
 	  $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Finishing: fill, the threshold-swap ECO (chosen on extracted parasitics,
-# made on the filled database), and the
-# final report.
+# FINISHING
+# Fill, the threshold-swap ECO (chosen on extracted parasitics, made on the
+# filled database), the routed slew ECO (chosen the same way, then placed
+# and routed on the filled database) and the final report. The slew ECO's
+# second session stops when the router finds a pin without an access point,
+# and lists that pin for the next session, which runs at most twice more.
+SLICE_ROUTE_ECO = $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/wfb_slice/route_eco.tcl
+SLICE_ROUTE_ECO_APPLY = $(SLICE_ROUTE_ECO) ROUTE_ECO_STEP=apply RUN_LOG_NAME_STEM=6_route_eco_apply
+SLICE_ROUTE_ECO_AGAIN = grep -q 'run the step again' $(SLICE_DIR)/logs/6_route_eco_apply.log
+
 slice-final: slice-route
-	$(call run_stage,6_final,$(SLICE_DIR)/5_route.key,flow/lib/vt_eco.tcl flow/lib/vt_eco_apply.tcl,$(SLICE_DIR)/6_final.odb,\
+	$(call run_stage,6_final,$(SLICE_DIR)/5_route.key,flow/lib/vt_eco.tcl flow/lib/vt_eco_apply.tcl flow/wfb_slice/route_eco.tcl,$(SLICE_DIR)/6_final.odb,\
 	  $(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc && \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/vt_eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/vt_eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply && \
+	  $(SLICE_ROUTE_ECO) ROUTE_ECO_STEP=choose RUN_LOG_NAME_STEM=6_route_eco_choose && \
+	  { $(SLICE_ROUTE_ECO_APPLY) || { $(SLICE_ROUTE_ECO_AGAIN) && $(SLICE_ROUTE_ECO_APPLY); } || \
+	    { $(SLICE_ROUTE_ECO_AGAIN) && $(SLICE_ROUTE_ECO_APPLY); }; } && \
 	  $(SLICE_ORFS) do-6_final.sdc do-6_report elapsed)
 
 slice-gds: slice-final

@@ -383,6 +383,7 @@ if {$step eq "choose"} {
     }
     set after [measure estimated]
     check_kept $before $after 0.1
+    file delete -force $::env(RESULTS_DIR)/6_route_eco_access.txt
     set handle [open $edit_file w]
     foreach figures $before {
         puts $handle [concat before $figures]
@@ -578,6 +579,25 @@ foreach net [lsort -unique $neighbours] {
 }
 puts "Route ECO: [llength $neighbour_names] neighbouring nets routed again on their own guides"
 set rerouted [lsort -unique [concat $rerouted $neighbour_names]]
+
+# PINS THAT AN EARLIER SESSION COULD NOT REACH
+set access_file $::env(RESULTS_DIR)/6_route_eco_access.txt
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    foreach pin_name [lsort -unique [split [string trim [read $handle]] "\n"]] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "Route ECO: the access list names $pin_name, which has no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "Route ECO: [$net getName] routed again for $pin_name (no access point in an earlier session)"
+        lappend rerouted [$net getName]
+    }
+    close $handle
+}
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTING
@@ -590,39 +610,25 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-set attempt 0
-while {[catch {detailed_route {*}$arguments} message]} {
+if {[catch {detailed_route {*}$arguments} message]} {
     # A pin that lost its access point to a new neighbour stops the router
-    # (DRT-1231). That pin's net loses its wires too, keeps its guides, and
-    # the router runs again. The stopped call has already written wires, with
-    # their violations, for the nets that it was routing; the next call would
-    # take those as fixed, and the first trial's second call kept the 304
-    # violations of the stopped one from its first iteration to its 64th. So
-    # every net routed again loses those wires as well.
-    foreach name $rerouted {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    # (DRT-1231). Its name goes to the access list, and the step must run
+    # again in a new session, which drops that pin's net's wires before
+    # routing. Within one session a second router call kept the stopped
+    # call's 304 violations from its first iteration to its 64th, even with
+    # the wires of every net it had routed destroyed in between.
     set handle [open $::env(LOG_DIR)/6_route_eco_apply.log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    if {[incr attempt] > 3 || [llength $pins] == 0} {
+    if {[llength $pins] == 0} {
         error "Route ECO: detailed routing stopped: $message"
     }
+    set handle [open $access_file a]
     foreach {match pin_name} $pins {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "Route ECO: DRT-1231 names $pin_name, which has no net"
-        }
-        set net [$iterm getNet]
-        puts "Route ECO: [$net getName] routed again for $pin_name (DRT-1231)"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend rerouted [$net getName]
+        puts $handle $pin_name
     }
+    close $handle
+    error "Route ECO: [expr {[llength $pins] / 2}] pins without access point added to $access_file; run the step again"
 }
 set handle [open $::env(REPORTS_DIR)/6_route_eco_drc.rpt]
 set violations [regexp -all {violation type} [read $handle]]
