@@ -1,5 +1,7 @@
 `timescale 1ns / 1ps
 
+`include "tb/wfb_slice_check.sv"
+
 module wfb_tb;
   import wfb_model::*;
 
@@ -230,6 +232,15 @@ module wfb_tb;
     .lsu_fill_valid     (lsu_fill_valid),
     .lsu_fill_ready     (lsu_fill_ready),
     .lsu_fill_data      (lsu_fill_data)
+  );
+
+  // SLICE ON ITS OWN COMMAND BUS
+  // A second copy of the slice, driven directly, checks the slice operations that the top never
+  // issues in this form. It runs on its own clock during the first few hundred cycles of every run.
+  wfb_slice_check slice_check (
+    .clk         (clk),
+    .sample_tick (sample_tick),
+    .drive_tick  (drive_tick)
   );
 
   // WATCHDOG
@@ -565,6 +576,8 @@ module wfb_tb;
 
   task automatic finish();
     drain(20000, "final drain");
+    while (!slice_check.done)
+      @(posedge drive_tick);
     check_all_registers("after the final drain");
     note($sformatf("checked %0d producer records, %0d launches, %0d responses (%0d bad reads), %0d spills, %0d fills, %0d allocations, %0d register reads, %0d core resets",
                    model.total_accepts, model.total_launches, model.total_responses, model.total_bad_reads,
