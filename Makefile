@@ -8,6 +8,7 @@ include model/model.mk
 include tests/netlist/netlist.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 SIGNOFF := signoff run
 

@@ -471,6 +471,80 @@ seventh strip's top sign-off (workload power, 100.1 mW) the worst drop falls fro
 straps reach at most 0.38% and 0.40%. The via shares of that run come from the virus run of
 another slice build of the same size, so these figures are estimates.
 
+Hot spots and the drop ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seventh slice build's sign-off map of the virus (36.1 mW) has its worst pins at 2.367 mV on
+VDD and 2.099 mV on VSS (0.338% and 0.300%). Every pin over 1 mV lies within 3 um of a buffer or a
+dummy load of the clock tree. We call a hot spot a group of pins at or over 1.4 mV, which is 0.2%
+of the supply and about the map's 99.9th percentile (1.46 mV on either rail). There are ten:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (um)
+     - worst drop (mV)
+     - what sits there
+   * - x 75.6 to 81.1, y 44.0 to 44.6
+     - 2.367 VDD, 1.859 VSS
+     - level-two buffers (BUFx12f) of the staging FIFO's eight entry trees, west half
+   * - x 111.4 to 119.8, y 50.2 to 54.0
+     - 2.099 VSS, 1.886 VDD
+     - the same, east half, and the read lane 3 and 5 clock buffers
+   * - x 42.9 to 47.4, y 66.4
+     - 1.920 VSS
+     - level-two buffers of the return buffer's entry trees, west
+   * - x 116.5 to 122.2, y 70.7 to 71.6
+     - 1.695 VSS, 1.688 VDD
+     - level-two and leaf buffers of the return buffer's entry trees, east
+   * - x 56.8 to 57.7, y 23.0
+     - 1.563 VDD
+     - a read clock buffer of store 0, pin channel of stores 2 and 3
+   * - x 94.6 to 95.2, y 21.3 to 23.2
+     - 1.548 VDD, 1.468 VSS
+     - FIFO leaf and balance buffers, pin channel of stores 4 and 5
+   * - x 106.2 to 106.5, y 42.1
+     - 1.482 VSS
+     - ``clkbuf_macro_5``, the clock buffer of store 5
+   * - x 132.5 to 132.8, y 25.9
+     - 1.479 VSS
+     - read clock buffers of store 3, pin channel of stores 6 and 7
+   * - x 79.7 to 80.2, y 38.6 to 39.2
+     - 1.468 VDD
+     - FIFO balance and level-two buffers between stores 3 and 4
+   * - x 77.4, y 47.5
+     - 1.412 VSS
+     - two FIFO level-two buffers north of the first spot
+
+The other stores' clock buffers reach 1.12 to 1.38 mV. ``make eco-slice`` (eco/slice_ir.tcl)
+clears the spots on a copy of the closed database, with the map and parasitics of its sign-off run:
+
+* Straps. Two M5 straps of each net go into every gap of the grid's strap pairs over a spot,
+  between the M6 pin straps around it, with an M5 to M6 via at each pin strap and a stack of the
+  grid's own vias down to each rail of their net. A local M6 strap does nothing here, since only
+  the pin straps are fed (one over the worst spot left it at 2.367 mV). No routed M5 track over a
+  spot is free for a strap's length, so each strap takes the track that displaces the fewest nets
+  for each rail of the spot's rows that it reaches, and those nets are routed again.
+* Moves. A clock buffer of a spot whose sink pins lie 5.4 um away or more moves toward them by
+  5.4 um, or half the way, and on until it stands 2.7 um from every other clock cell there. Only
+  the moved cells are legalized.
+* Repair. A post-route round on sign-off's parasitics, with placement estimates for the nets of
+  moved and repaired cells, routes only the touched nets again.
+
+The goal follows from the map: no pin may stay at hot-spot level, so signoff/wfb_slice_eco.toml
+holds ``ir_drop_pct`` to at most 0.2 beside the slice's limits. The ECO works on every group from
+1.3 mV up (28 groups), since the clusters just under 1.4 mV would otherwise set its worst drop
+within 1% of the goal. The ``[frozen]`` table keeps ports, pins, outline, logic, placement and
+clock tree but for the 28 cells that the ECO moves, and the layers M7 to M9.
+
+With the straps and vias alone (``make eco-slice ECO_LAST_STEP=straps`` on a copy of the seventh
+build: 113 straps, 254 M5 to M6 vias, 559 stacks, 1,200 nets displaced, 130 of them clock nets),
+our drop run at sign-off's instance powers, which reproduces sign-off's map of the closed slice to
+within 1 uV, reads 1.224 mV on VDD and 1.276 mV on VSS (0.175% and 0.182%). Every hot spot is at
+1.147 mV or less, and the worst pins are now clock leaf buffers under 1.3 mV that the ECO leaves
+alone. The router's checker finds no marker in the areas that the closed database does not have.
+The moves, the repair and the routing have not run yet.
+
 Clocks, resets and test
 -----------------------
 
@@ -750,25 +824,47 @@ separate clock slew script.
 Two planted faults check the bench itself: a stuck bit in the staging SRAM model, which the BIST
 run reports, and an unchecked parity half, which the injection run catches.
 
-Known weaknesses. The mutation check leaves these survivors. We found no behaviour stated in the
-interface note that shows them on working memories:
+Known weaknesses. The slice's mutation check left three survivors, none of which shows at the top's
+ports:
 
-* a slice's BIST background stuck at zero, so the all-ones background is never written;
-* a lane data register clock gate enable stuck at one, which changes only power;
-* in the slice, the reset of the BIST operation register (its reads are discarded while the rest
-  of the read pipeline is still in reset), a redundant bad-read term in the expansion select (the
-  top never sends a bad read with a non-zero mask), and a write enable of a store above the
-  active count, whose word carries no meaning.
+* 5, ``op_capture`` without its reset. The top clears its command register at the first edge of a
+  reset, so the only operation that a slice can take in reset is the one at that edge, and the rest
+  of the read pipeline, also in reset, drops its store read;
+* 11, the bad-read term of lane 4's expansion select for its third store, because the top sends
+  every bad read with a zero mask;
+* 99, store 4's write enable on a ``WRITE``, because the words above a slice's active count carry
+  no meaning.
 
-The background survivor needs a faulty macro to show, and the bench cannot plant one inside the
-design. Three earlier survivors are now caught: the fill slot search's found flag stuck at one, by
-the refill case of ``test=spill``; the BIST controller's last-address compare with one address
-bit inverted, by the exact BIST length that ``test=bist`` checks; and, at the top, bit 0 of one
-slot's state stuck at zero in the ring's free-slot decode (survivor 31 at commit ``689b321``), by
-the refills beside pending producer records in ``test=spill``. A pending slot lies between the
-launch and allocation pointers, where the producer's allocation search never looks, so only the
-refill's search for the lowest free slot can meet it. The case reaches slots 0 to 94, since the
-reads that hold a batch back need held records above it.
+The bench may not reach inside the design, so every run also drives a second copy of
+``wfb_slice`` on its own command bus for its first 197 cycles and checks it against a reference of
+the slice command interface above. The copy catches all three:
+
+* a ``SPILL`` held on the bus through a reset must leave ``spine_spill`` as it was, since the store
+  data registers load only at E+2 of an operation that was taken;
+* bad reads with the masks ``FF`` shifted left by 0 to 7, which give every lane each rank that it
+  can have, must return zero data and all errors;
+* records written over the all-ones background must leave the stores at and above their active
+  count holding ones.
+
+The copy also writes both backgrounds and reads them back raw and through the compare, so the
+slice's own check catches a background stuck at zero as well. With the copy, ``signoff run
+signoff/wfb_slice.toml --only mutants`` catches 30 of 30 and 20 of 20.
+
+The same run at the top catches 29 of 30 and 20 of 20. Its survivor 19 is ``u_slice2``'s
+background stuck at zero. The top draws its mutants in one slice instance at a time, so the copy
+does not carry them, and on working memories March C- with one background still passes and leaves
+zeros. It needs a faulty macro to show, and the bench cannot plant one inside the design. A lane
+data register clock gate enable stuck at one, a survivor of earlier draws, changes only power.
+Every run passes with it, the copy included.
+
+Three earlier survivors are now caught: the fill slot search's found flag stuck at one, by the
+refill case of ``test=spill``; the BIST controller's last-address compare with one address bit
+inverted, by the exact BIST length that ``test=bist`` checks; and, at the top, bit 0 of one slot's
+state stuck at zero in the ring's free-slot decode (survivor 31 at commit ``689b321``), by the
+refills beside pending producer records in ``test=spill``. A pending slot lies between the launch
+and allocation pointers, where the producer's allocation search never looks, so only the refill's
+search for the lowest free slot can meet it. The case reaches slots 0 to 94, since the reads that
+hold a batch back need held records above it.
 
 Coverage at both levels is above 99% of lines and branches. The top misses only the BIST mismatch
 branches of the descriptor and staging wrappers, which need a faulty macro, and the saturation of
