@@ -8,18 +8,18 @@ wfb_slice,bench_ring_records_per_kcycle,1000
 wfb_slice,bench_virus_lsu_beats_per_kcycle,111
 wfb_slice,bench_virus_reads_per_kcycle,350
 wfb_slice,bench_virus_writes_per_kcycle,329
-wfb_slice,cell_area_um2,4341.56
+wfb_slice,cell_area_um2,4342.04
 wfb_slice,core_area_um2,14010.8
 wfb_slice,die_area_um2,14282.6
 wfb_slice,excepted_endpoints,0
 wfb_slice,exceptions,2
-wfb_slice,hold_slack_ns,0.00571
+wfb_slice,hold_slack_ns,0.005494
 wfb_slice,period_ns,1
-wfb_slice,power_mw,36.1058
-wfb_slice,setup_slack_ns,0.006016
+wfb_slice,power_mw,36.1033
+wfb_slice,setup_slack_ns,0.006061
 wfb_slice,synth_cells,14786
 wfb_slice,timed_endpoints,25156
-wfb_slice,wire_length_um,361941
+wfb_slice,wire_length_um,361734
 wfb_top,bench_cycles,6145
 wfb_top,bench_drained_records_per_kcycle,1000
 wfb_top,bench_power_from_ns,650

@@ -402,6 +402,54 @@ The stage failed and left the seventh build's databases as they were.
      - 144 s to choose
      - 57 min to route (pin access twice, the first call stopped on DRT-1231)
 
-Left open: the routed result, sign-off on it and the slice abstract, so the 10 slew pins stay.
-Next: read the 304 markers against the new cells' pins and the straps, and try the edits with
-the neighbours' wires taken out as well, so that the router can move them.
+Cause of the 304. The second router call began its first iteration at 304 violations
+(``Completing 10% with 304 violations``), where the first call had begun at 0, so it did not
+start from the database: within one session the router kept the stopped call's routes, with their
+violations, and a second trial that destroyed the wires of every ECO net before the second call
+began at 304 all the same. The stop at DRT-1231 now ends the session instead. The pin goes to an
+access list (``6_route_eco_access.txt``), and the next session drops that pin's net's wires with
+the others before it routes; the final stage runs the apply session at most twice more
+(flow/flow.mk).
+
+Second trial. The apply session alone, in the same checkout, on the same filled database and
+edit list, with the access list holding the scan enable pin of the first trial (what the stopped
+session writes), at 8 threads::
+
+    Route ECO: net5539 routed again for u_fifo.g_entry\[4\].value\[52\]$_DFF_P_/SE (no access point in an earlier session)
+    iterations 0 to 4:   548, 239, 226, 6, 0
+    Route ECO after, func mode: setup 6.1 ps (slow), hold 5.5 ps (fast), 0 pins over 320 ps, 0 over 300 ps, worst slew 298.8 ps
+    Route ECO after, shift mode: setup 9006.1 ps (slow), hold 18.7 ps (fast), 0 pins over 320 ps, 0 over 300 ps, worst slew 298.8 ps
+    Route ECO: 8 edits, 36 nets routed again, 3000 s
+
+The rest of the final stage (``do-6_final.sdc do-6_report``) and the GDS stage then ran in that
+checkout at commit ``f7f3263``, whose final stage holds the ECO; the final stage's key was written
+from the stage's inputs at that commit, since its sessions had run one by one. Sign-off on that
+database is in runs/slice_signoff.rst, "Seventh slice build with the routed slew ECO".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after routing (second trial, our extraction)
+   * - pins over 320 ps, SS, each mode
+     - 11
+     - 0
+   * - worst slew
+     - 331.0 ps
+     - 298.8 ps
+   * - setup, func / shift (SS)
+     - +6.0 / +9006.0 ps
+     - +6.1 / +9006.1 ps
+   * - hold, func / shift (FF)
+     - +5.7 / +18.7 ps
+     - +5.5 / +18.7 ps
+   * - router violations
+     - none
+     - 0 after the fifth iteration
+   * - run time (8 threads)
+     - none
+     - 50 min for the apply session
+
+The whole final stage with the ECO, from fill to report, has not run in one piece under make; a
+clean build reaches the DRT-1231 stop once and then the second session, as above.

@@ -316,3 +316,29 @@ flat timing must be read when the top is rebuilt on it.
 ``make scan-sim-slice`` on its final netlist::
 
     scan-sim wfb_slice: PASS, 8 chains, 8 on clk (693/694), 5545 flops, 7 inverting, 4260 shifts of random, 0, 1, 01 and random patterns (52 s)
+
+Seventh slice build with the routed slew ECO
+--------------------------------------------
+
+Run: ``signoff run signoff/wfb_slice.toml --record`` in a second checkout at commit ``fa2924a``, on
+the seventh build's final database
+after the routed slew ECO (runs/slice_route.rst, "Routed slew ECO", second trial). A run of
+``--only electrical,timing`` first showed that nothing failed under the row ``wfb_slice:electrical``
+any more, and the row was removed::
+
+    PASS  electrical   13 of 13 items passed, 124 s
+            slew/func/SS: 0 pins over; worst place4755/A 0.2882 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 128 s
+    PASS  gatesim      24 of 24 items passed, 613 s
+    PASS  mutants      2 of 2 items passed, 651 s
+            all: 100 % (at least 85), 30 of 30 caught; control: 100 % (at least 70), 20 of 20 caught
+    PASS  ir           2 of 2 items passed, 750 s
+            drop/VDD: 0.33714 % (at most 0.5), 2.36 mV at clkbuf_2_1_0_u_fifo.g_entry[1].entry_clk (77.382, 44.55)
+            drop/VSS: 0.30043 % (at most 0.5), 2.1 mV at clkbuf_2_2_0_u_fifo.g_entry[4].entry_clk (114.156, 50.22)
+    SIGNOFF PASS wfb_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Setup is +6.1 ps at SS and hold +5.5 ps at FF, as the ECO's own extraction read; power 36.1 mW
+with every clock gate open. The lock item is not applicable in the second checkout, which has no
+copy of the locked limits beside it; ``signoff run --only lock`` in the main checkout at the same
+commit passes (2 of 2). The mutants figures include the bench's second slice copy (commit
+``a1fa763``). The top has not yet been rebuilt on this slice's abstract.
