@@ -196,9 +196,13 @@ full pass's constraints, flow scripts and run records.
        since the sixth build's 20 slew pins at sign-off were all on scan enable nets of up to 64
        flops that the placement estimate read lighter than the extraction. The slice's routed ECO
        (flow/wfb_slice/route_eco.tcl) chooses larger drivers and halfway buffers on the
-       extraction and clears the seventh build's 10 slew pins on its own estimate with timing
-       kept, but its routing stuck at 304 violations, so it is not a flow stage yet.
-     - runs/top_route.rst, post-route repair trials; runs/slice_route.rst, routed slew ECO
+       extraction and routes only the changed nets and their neighbours again; it is part of the
+       slice's final stage. A pin that loses its access point ends the session and is listed for
+       the next one, since within one session the stopped router call's violations stayed. The
+       top has no routed repair stage yet.
+     - slice: ECO routed clean (0 router violations, 0 slew pins, setup +6.1 ps, hold +5.5 ps) and
+       slice sign-off ``SIGNOFF PASS`` (runs/slice_route.rst, routed slew ECO;
+       runs/slice_signoff.rst); top: runs/top_route.rst, post-route repair trials
    * - 23
      - A balance pad is worth about 33 ps, so the top's registers span 94.6 ps and the skew across
        the strip cannot land within 100 ps.
