@@ -852,10 +852,19 @@ signoff/wfb_slice.toml --only mutants`` catches 30 of 30 and 20 of 20.
 
 The same run at the top catches 29 of 30 and 20 of 20. Its survivor 19 is ``u_slice2``'s
 background stuck at zero. The top draws its mutants in one slice instance at a time, so the copy
-does not carry them, and on working memories March C- with one background still passes and leaves
-zeros. It needs a faulty macro to show, and the bench cannot plant one inside the design. A lane
-data register clock gate enable stuck at one, a survivor of earlier draws, changes only power.
-Every run passes with it, the copy included.
+does not carry them, and no test at the top's ports can catch this one from what the interface
+note states. The background sets only the data of a ``BIST_WRITE`` and the value that the slice's
+compare expects. On working memories the two still agree, so ``PASS`` is set and the fail
+registers stay clear. The sequencer is in the top, so BIST still holds ``prod_ready`` low for its
+exact length, and no register shows a background, a phase or a count of operations. A finished
+BIST leaves zeros in every store either way. The all-ones background reaches a port only
+when ``rst_n`` cuts BIST short while ``u_slice2`` holds ones in a slot's stores. A record later
+written to that slot with fewer than eight active lanes in the slice then spills those ones as its
+words above the active count. The interface note gives those words no meaning and does not say what
+an interrupted BIST leaves in the stores, so the bench cannot expect them. The mutant needs a
+faulty macro to show, and the bench cannot plant one inside the design. A lane data register clock
+gate enable stuck at one, a survivor of earlier draws, changes only power. Every run passes with
+it, the copy included.
 
 Three earlier survivors are now caught: the fill slot search's found flag stuck at one, by the
 refill case of ``test=spill``; the BIST controller's last-address compare with one address bit
