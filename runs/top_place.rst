@@ -184,3 +184,36 @@ nearest free row is in a channel up to 84 um away, beyond the detailed placer's 
 sites (27 um). The change was taken back. Keeping the margins free needs those cells moved to
 the nearest channel before each legalization, or the slices' scan ports moved off the south edge
 under the slices, and the same for every later repair that can put a buffer there.
+
+Twelfth strip, spine columns
+----------------------------
+
+Run: ``make top-check top-gds`` from the floorplan on the seventh slice build's abstract (before
+its routed slew ECO), 12 threads, commit ``2a334ce``. Three changes against the tenth strip, all
+aimed at the corners beside the inner slices where its second global route overflowed:
+
+* A column of rows, 10 um wide (``TOP_SPINE_COLUMN``), between each inner channel and the macro
+  beside it: the descriptor now stands 10 um east of the west channel and the east staging SRAM
+  10 um west of the east channel. About 600 of each inner slice's 1,130 spine and feedthrough pins
+  faced a macro before; the channel's row pieces now join the column (``Rows: 650 short pieces
+  dropped in the channels``, against 996).
+* The LSU data pins span the staging pair only, and the LSU control and test pins start at the
+  descriptor, so that no port buffer stands in a column's corner.
+* Before each legalization, every cell under ``u_slice1`` or ``u_slice2`` that is not a tie and
+  has no net to a port or to that slice's south-edge pins moves into the spine column beside the
+  slice, at the mean height of its nets' pins (flow/wfb_top/margins.tcl). On the tenth strip's
+  tree-stage database that rule takes 120 cells out of the margins.
+
+::
+
+    3_place: 1018 s
+    ok: top region 170.70 um wide, utilization 46.2% of 16868 um2
+    ok: staging pair, descriptor and keep-outs
+    TOP FLOORPLAN CHECK PASSED
+    Margins: 20 cells moved from under the inner slices to their spine columns
+    [INFO RSZ-0038] Inserted 481 buffers in 260 nets.
+    [INFO GPL-0041] Total routing overflow: 1478.7772
+
+The tree stage moved 3 more cells out of the margins, and none after. The global placer's
+overflow estimate rose (tenth strip 1105.3); the global route is in runs/top_route.rst, "Twelfth
+strip, global route".
