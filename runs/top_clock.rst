@@ -152,3 +152,23 @@ These are placement estimates; the balance is made again on the global route. Th
 metric (``cts__timing__setup__ws -776.459``) is read before the post-tree script re-reads the
 constraints and repairs, as on the seventh strip (-565.9). The global-route stage was running when
 this record was written.
+
+Trunk to the launch queue (trial, not kept)
+-------------------------------------------
+
+Run: the tree stage alone, in a scratch folder, on the twelfth strip's placed database, 4 threads,
+with a trial change: the clock pins on the port net west of ``u_slice1``'s east edge (4 launch
+queue gates and 11 registers) hung below a BUFx12f at their centre before the tree builder, and
+that buffer was fed after the tree by a repeated trunk from the port along the north band (7
+buffers), as the slices are. The tree builder gave the buffer a subtree of its own
+(``Clock net "clkbuf_far_root_west_net" for macros has 4 sinks``). The launch queue's leaves came
+to 680 to 702 ps, the earliest of the tree, but the rest of the tree came out later than in the
+twelfth strip's own run, for a reason not read yet::
+
+    twelfth strip:  Clock: before balancing, 6031 registers 601.4 to 922.1 ps, mean 680.5 ps
+    trial:          Clock: before balancing, 6031 registers 680.1 to 1124.2 ps, mean 930.3 ps
+
+The latest leaves of the trial were the fill input gate's and split leaves of single registers
+(1,067 to 1,124 ps). The trial was stopped there and the change taken back. The same stage on the
+routed-ECO slice build's abstract, with the flow unchanged, read 593.9 to 910.1 ps (mean 687.5 ps)
+before its balance.
