@@ -172,3 +172,33 @@ The latest leaves of the trial were the fill input gate's and split leaves of si
 (1,067 to 1,124 ps). The trial was stopped there and the change taken back. The same stage on the
 routed-ECO slice build's abstract, with the flow unchanged, read 593.9 to 910.1 ps (mean 687.5 ps)
 before its balance.
+
+Where the twelfth strip's insertion delay goes
+----------------------------------------------
+
+Run: ``report_checks -format full_clock_expanded`` at SS in a scratch session on the twelfth
+strip's tree-stage database (placement estimates, clock wires as M3), to a register of
+``u_ring``'s stage 0, the latest gate before the balance.
+
+The capture clock reaches that register at 807.9 ps. Its path from the port passes 27 buffers
+before the gate: 9 halfway repeaters of the tree stage (``clkbuf_far_*``, 20 to 31 ps each, three
+of them back to back), 4 repeaters at their loads' centre (``clkbuf_repeat_*``), 7 delay buffers
+that the tree builder itself inserted (``delaybuf_*_clk``) and the tree builder's own levels. The
+launching register, on the ungated tree, passes 7 of the tree builder's delay buffers and 9
+balance pads (``clkbuf_balance_501_*``) before its leaf::
+
+    1 1.8 11.8 25.3 1392.8 ^ delaybuf_18_clk/Y (BUFx8_ASAP7_75t_L)
+    ...
+    1 4.0 14.9 28.6 1534.1 ^ clkbuf_far_70/Y (BUFx8_ASAP7_75t_L)
+    1 4.0 14.8 27.1 1561.2 ^ clkbuf_far_15/Y (BUFx8_ASAP7_75t_L)
+    1 4.1 14.9 27.1 1588.3 ^ clkbuf_far_73/Y (BUFx8_ASAP7_75t_L)
+    1 1.2 11.0 25.2 1613.5 ^ delaybuf_13_clk/Y (BUFx8_ASAP7_75t_L)
+    ...
+    1 1.1 13.5 23.5 1728.6 ^ u_ring.g_stage[0].u_gate.u_icg/GCLK (ICGx2_ASAP7_75t_R)
+
+So three mechanisms stack: the tree builder balances the gates' tree against the registers' tree
+with delay buffers, the halfway repeaters (added for the ninth strip's fill input subtree) repeat
+in rounds and leave chains of buffers 20 to 40 um apart, and the leaf balance then pads every
+leaf up to the latest. Each added stage also adds to the derated, unshared part of the clock
+paths, which is what the hold misses of runs/top_route.rst, "Twelfth strip, global route" are
+made of.
