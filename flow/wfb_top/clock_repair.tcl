@@ -5,7 +5,10 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # LEAF REPAIR AND BALANCING
-# Far registers get leaf buffers of their own on both clocks. Then clk's
+# Far registers get leaf buffers of their own on both clocks. The tenth
+# strip's halfway repeaters toward far groups of loads were dropped again:
+# they repeated in rounds, and the twelfth strip's latest gate sat behind
+# nine of them, three back to back (runs/top_clock.rst). Then clk's
 # leaves are padded up to the latest leaf's mean arrival, in two rounds, the
 # second on the first's placement (see clock_balance.tcl). A first trial
 # padded only up to the arrival by which nine in ten registers were clocked
@@ -21,108 +24,6 @@ foreach clock {clk reg_clk} {
     puts "Clock: [repeat_far_nets [[$block findBTerm $clock] getNet] 50.0] repeaters added on $clock"
 }
 
-# FAR LOADS OF TREE NETS
-# repeat_far_nets puts its repeater at the centre of the loads, which helps
-# a net whose loads are spread around its buffer but not one whose loads sit
-# together far from it: on the ninth strip the fill input gate's subtree kept
-# a 68.6 um net from a buffer to its one load (a repeater at that load's
-# place) and a 59.1 um net from a repeater to seven spread loads. The tree
-# stage's estimate read them far lighter than the global route, where that
-# subtree's leaves came 75 to 90 ps after the others'.
-#
-# Here each tree net above the leaves (no register on it) whose buffer
-# stands more than max_um from some of its loads has those far loads
-# grouped (each within max_um / 2 of the group's first load), and each group
-# gets a repeater of the buffer's master (a BUFx8 behind a clock gate)
-# halfway between the buffer and the group's centre. The round repeats on the new nets, so that a long run ends
-# as a chain of repeaters less than max_um apart. The slices' trunks and the
-# SRAM clock buffers are left as built.
-proc repeat_far_loads {root max_um rounds gate_master} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set limit [expr {$max_um * $units}]
-    if {![info exists ::wfb_far_repeaters]} {
-        set ::wfb_far_repeaters 0
-    }
-    set made 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set made_now 0
-        foreach net [clock_nets_below $root] {
-            if {[llength [clock_sinks $net]] > 0} {
-                continue
-            }
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set buffer [$driver getInst]
-            set master [$buffer getMaster]
-            if {[string match ICG* [$master getName]]} {
-                set master [[ord::get_db] findMaster $gate_master]
-            } elseif {![string match BUF* [$master getName]]} {
-                continue
-            }
-            if {[regexp {^clkbuf_(trunk|pad|macro)_} [$buffer getName]]} {
-                continue
-            }
-            lassign [iterm_location $driver] x0 y0
-            set far {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} {
-                    continue
-                }
-                lassign [iterm_location $iterm] x y
-                if {abs($x - $x0) + abs($y - $y0) > $limit} {
-                    lappend far $iterm
-                }
-            }
-            while {[llength $far] > 0} {
-                lassign [iterm_location [lindex $far 0]] sx sy
-                set group {}
-                set rest {}
-                foreach iterm $far {
-                    lassign [iterm_location $iterm] x y
-                    if {abs($x - $sx) + abs($y - $sy) <= $limit / 2} {
-                        lappend group $iterm
-                    } else {
-                        lappend rest $iterm
-                    }
-                }
-                set far $rest
-                set cx [mean_of [lmap iterm $group { lindex [iterm_location $iterm] 0 }]]
-                set cy [mean_of [lmap iterm $group { lindex [iterm_location $iterm] 1 }]]
-                set mx [expr {int(($x0 + $cx) / 2)}]
-                set my [expr {int(($y0 + $cy) / 2)}]
-                set stem "clkbuf_far_$::wfb_far_repeaters"
-                incr ::wfb_far_repeaters
-                set repeater [odb::dbInst_create $block $master $stem]
-                set output [odb::dbNet_create $block "${stem}_net"]
-                $output setSigType CLOCK
-                foreach iterm $group {
-                    $iterm disconnect
-                    $iterm connect $output
-                }
-                [$repeater findITerm A] connect $net
-                [$repeater findITerm Y] connect $output
-                $repeater setLocation $mx $my
-                $repeater setPlacementStatus PLACED
-                puts [format "Clock: %s had %d loads %.1f um away; %s at (%.1f, %.1f) um, halfway, repeats them" \
-                    [$net getName] [llength $group] \
-                    [expr {(abs($cx - $x0) + abs($cy - $y0)) / double($units)}] $stem \
-                    [expr {$mx / double($units)}] [expr {$my / double($units)}]]
-                incr made_now
-            }
-        }
-        incr made $made_now
-        if {$made_now == 0} {
-            break
-        }
-    }
-    return $made
-}
-foreach clock {clk reg_clk} {
-    puts "Clock: [repeat_far_loads [[$block findBTerm $clock] getNet] 40.0 3 BUFx8_ASAP7_75t_L] halfway repeaters added on $clock"
-}
 legalize_top
 estimate_parasitics -placement
 set clk_root [[$block findBTerm clk] getNet]
