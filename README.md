@@ -22,25 +22,27 @@ yet. The routed slice is in runs/img/wfb_slice_routed.png and the virus drop ove
 The RTL is frozen at commit `e12b575`. Later RTL changes need a reason from a report, a review or a
 failing test, named in their commit.
 
-Both levels are **not signed off**. The slice's seventh build, made with the slice flow of this
-commit (fill budget 250/190/20/510 with a 50 ps minimum input delay at the fill inputs, three
-repeaters in each feedthrough bit, the slice's own leaf balance, a fanout cap of 20), is
-`SIGNOFF OPEN` with only 10 slew pins open; a routed ECO that clears them on its own estimate did not yet route clean
-(runs/slice_route.rst, "Routed slew ECO"). This commit's top flow has not been routed: the
-tenth strip (on the seventh slice build) got through its first global route, but its second
-global route, after about 4,000 hold delay cells, did not converge, with the overflow in tiles
-over `u_slice2` beside its south-west corner, where the LSU data pins end and the resizer had
-legalized long-wire repair buffers in the margin under the slice (runs/top_route.rst, "Tenth
-strip, global route"). Sign-off's drop item at the top stays open as a fault of the tool: its solver draws each
-hardened slice's whole current at the midpoints of the slice's M6 supply straps. Our check
-`make strip-ir` stands in for it and spreads that current over the straps (1.570/1.761% against
-0.687/0.599% on the seventh strip's sign-off at workload power, runs/power_virus.rst). Figures in
+The slice is **signed off**: `SIGNOFF PASS` with 28 checks on its seventh build after the routed
+slew ECO, which is now part of the slice's final stage (runs/slice_route.rst, "Routed slew ECO";
+runs/slice_signoff.rst, "Seventh slice build with the routed slew ECO"). The strip is **not signed
+off**: this commit's top flow has not been routed. The twelfth strip (10 um spine columns beside
+the inner slices, cells kept out of the margins under them) got through its first global route
+with no overflow, but its leaves had been padded to about 1,000 ps of insertion delay, and its
+hold repair on the global route stalled at -116.9 ps among 4,405 endpoints (runs/top_route.rst,
+"Twelfth strip, global route"). The clock path report shows where that delay came from
+(runs/top_clock.rst), and the tree stage now leaves out the tree builder's delay buffers and the
+halfway repeaters: 124 ps less insertion after the tree stage's balance on the same placement. The
+thirteenth strip, on the signed-off slice with that tree stage, is being built. Sign-off's drop
+item at the top stays open as a fault of the tool: its solver draws each hardened slice's whole
+current at the midpoints of the slice's M6 supply straps. Our check `make strip-ir` stands in for
+it and spreads that current over the straps (1.570/1.761% against 0.687/0.599% on the seventh
+strip's sign-off at workload power, runs/power_virus.rst). Figures in
 the table come from these runs:
 
-* slice: `signoff run signoff/wfb_slice.toml --record` on the seventh slice build, built with the
-  slice flow of commit `611a4f0`, unchanged since (runs/slice_route.rst and
-  runs/slice_signoff.rst, "Seventh slice build"): 28 checks pass, electrical open (10 pins up to
-  11 ps over the 0.32 ns slew limit);
+* slice: `signoff run signoff/wfb_slice.toml --record` on the seventh slice build after the
+  routed slew ECO, in a second checkout at commit `fa2924a` (runs/slice_route.rst and
+  runs/slice_signoff.rst, "Seventh slice build with the routed slew ECO"): `SIGNOFF PASS`, 28
+  checks;
 * top: `signoff run signoff/wfb_top.toml --record` on the seventh strip (803.4 um, third slice
   build), built with the flow of commit `2d41272` (runs/top_route.rst and runs/top_signoff.rst,
   "Seventh strip run"): slack, electrical and levels open;
@@ -55,8 +57,8 @@ the table come from these runs:
 | ring records per 1,000 cycles, saturated | at least 1,000 | 1,000 | bench `test=workload` |
 | record read latency | at most 8 cycles | 7 | bench `test=latency` |
 | BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim) | seventh strip, sixth slice build |
-| setup, both modes, SS | met | slice +6.0 ps (seventh build); top -45.5 ps (seventh strip); flat -87.3 ps inside `u_slice2` (seventh strip, sixth-build budgets) | sign-off, `make flat-timing` |
-| hold, both modes, FF | met | slice +5.7 ps (seventh build); top -37.9 ps at FF (seventh strip); flat -37.9 ps | sign-off, `make flat-timing` |
+| setup, both modes, SS | met | slice +6.1 ps (seventh build with the ECO); top -45.5 ps (seventh strip); flat -87.3 ps inside `u_slice2` (seventh strip, sixth-build budgets) | sign-off, `make flat-timing` |
+| hold, both modes, FF | met | slice +5.5 ps (seventh build with the ECO); top -37.9 ps at FF (seventh strip); flat -37.9 ps | sign-off, `make flat-timing` |
 | slice utilization | 52% +- 3 | 53.2% routed (seventh build, flow report); 46.5% placed | flow report, `make slice-check` |
 | slice outline | at most 14,300 um2 | 167.4 x 85.32 um, 14,283 um2 | flow settings |
 | strip outline | at most 88,000 um2 | 879.34 x 98.82 um, 86,896 um2 (not yet routed) | flow settings |
@@ -70,29 +72,36 @@ the table come from these runs:
 
 Closed: the specification, the design review table with rows for the first full pass's findings,
 the Murphi models, the full-size RTL of both levels (frozen), the testbench and reference model
-with the power virus, SDC by level and mode, both levels through routing to GDS with the slice's
-abstract and one timing view a corner, the clock tree plans of both levels, sign-off runs of both
-levels with every check, the scan shift and four-state reset simulations, flat timing, skew,
-final-layout and whole-strip drop checks across the hierarchy (each seen to fail on a broken
-input), the top's drop with the slices' current spread over their straps (`make strip-ir`,
-standing in for sign-off's top drop item), the outline at 52%, and `make signoff`.
+with the power virus and a second slice copy on its own command bus, SDC by level and mode, the
+slice signed off at its 52% outline with the routed slew ECO in its flow, both levels through
+routing to GDS with the slice's abstract and one timing view a corner, sign-off runs of both levels
+with every check, the scan shift and four-state reset simulations, flat timing, skew, final-layout
+and whole-strip drop checks across the hierarchy (each seen to fail on a broken input), the top's
+drop with the slices' current spread over their straps (`make strip-ir`, standing in for sign-off's
+top drop item), `make signoff`, `make handoff` with its views, and the integration notes
+(doc/integration.rst).
 
-Open (each in signoff/pending with its figure):
+Open (each in signoff/pending with its figure, where sign-off judges it):
 
 * the strip at the new outline: the top has not been routed on the new slice, so its timing,
   skew, slew and the flat and skew checks across the hierarchy are from the seventh strip. The
-  tenth strip's second global route did not converge beside `u_slice2`'s south-west corner; the
-  next run must keep repair buffers out of the south margins under the slices (hard blockages
-  alone left 72 buffers without a legal site, runs/top_place.rst) and may spread the LSU data
-  pins away from that corner. On global-route parasitics the top's
-  registers still spread over 95 ps after the balance (918.4 to 1013.7 ps);
-* the slice's 10 slew pins (seventh build): the routed ECO chooses its edits but its routing
-  stuck at 304 violations;
-* a repair stage on the routed database at either level;
+  twelfth strip's first global route converged with the spine columns; its second has not run,
+  since the hold repair before it stalled. The thirteenth strip (new tree stage, signed-off
+  slice) is being built;
+* a repair stage on the routed top: flow/wfb_top/route_eco.tcl chooses its edits (on the seventh
+  strip: setup -45.4 to -9.9 ps and hold -37.9 to +0.2 ps, estimated) but has not applied them
+  and is not a flow stage yet;
 * sign-off's drop item at the top (a fault of the tool, above), and the whole-strip drop with the
   virus on the new outline, which neither `make strip-ir` nor sign-off has measured yet;
-* the skew across the strip: the seventh slice build's registers span 28.9 ps on its placement
-  estimate (the sixth build's 94.1 ps routed), but the strip's skew is not measured on it yet.
+* the drop ECO of the hand-off: `make eco-slice` finds the slice's hot spots on the sign-off map
+  and its straps and vias alone bring the worst pin from 2.367 to 1.276 mV on a copy, but its
+  buffer moves, repair and routing have not run, and the top's ECO is not written;
+* `make handoff` stops on this commit's databases, since the top's final database is still the
+  803.4 um strip;
+* the skew across the strip, not measured on the new slice;
+* the top's mutant survivor 19 (`u_slice2`'s BIST background stuck at zero), which no behaviour
+  that the interface note states shows at the top's ports (doc/plan.rst, known weaknesses); the
+  top's mutants check passes at 29 of 30.
 
 ## Use
 
