@@ -299,3 +299,21 @@ routing is run. Records of each run are beside this table.
      - not run
      - 1105.3 (global placer, as the tenth strip)
      - 72 port and repair buffers under the slices without a legal site
+   * - slice_route and slice_signoff, seventh build with the routed slew ECO
+     - wfb_slice
+     - routed, ECO routed again, GDS, sign-off ``SIGNOFF PASS``
+     - +6.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0 router violations after the ECO's fifth iteration; drc passes
+     - 0
+     - 8 edits, 36 nets routed again; 0 slew pins; drop 0.337/0.300% at 36.1 mW
+   * - top_place and top_route, twelfth strip (10 um spine columns, margins cleared before each legalization)
+     - wfb_top
+     - first global route, hold repair on the global route stalled
+     - -295.8 at the first global route after setup repair
+     - not read
+     - -141.1 on the clock nets' global route before hold repair (4,405 endpoints), -116.9 where the repair stalled
+     - not run
+     - 1478.8 (global placer); 0 in the first global route after the clock's non-default rule was dropped
+     - top registers 1003.3 to 1022.3 ps on global-route parasitics after the trim, one leaf of two at 1081.3 ps
