@@ -215,7 +215,11 @@ full pass's constraints, flow scripts and run records.
        701.3-753.6 to 711.7-753.5 ps; the seventh slice build's registers from 301.9-345.6 to
        331.5-360.4 ps on its placement estimate. On the tenth strip's global route, with the
        leaves padded up to the latest one, the top's registers still spread from 918.4 to
-       1013.7 ps, since each round of pads moved leaves that the round before had put on target
+       1013.7 ps, since each round of pads moved leaves that the round before had put on target.
+       The twelfth strip's spread on the global route was 19 ps but for one leaf (1003.3 to
+       1022.3 ps), at about 1,000 ps of insertion; the tree stage now leaves out the tree
+       builder's delay buffers and the halfway repeaters, which took 124 ps off the insertion
+       at the tree stage (runs/top_clock.rst)
    * - 24
      - The slice routes at 58.3% against the specified 52%.
      - serious
