@@ -221,6 +221,12 @@ proc repair_timing_helper {args} {
 # (clock_balance.tcl). Each round's changes are
 # routed incrementally before the next is measured.
 #
+# The incremental routes between the balance rounds may end with overflow:
+# on the thirteenth strip the first round's route, after a first global
+# route that had needed 13 extra iterations, stopped the stage
+# (GRT-0116). The global route from the start after the hold repair
+# is the one that must converge.
+#
 # Edits made outside the resizer leave their nets marked as having stale
 # parasitics, which an estimate from global routing does not clear and the
 # resizer's next repair stops on (EST-0104, inconsistent parasitics state;
@@ -278,7 +284,7 @@ proc align_trunks_and_macros {root step pad_master} {
     align_slice_trunks $late [expr {$insertion / $scale}] $step $pad_master
     realign_macros $late [expr {$::wfb_macro_lead / $scale}] $step $pad_master
     legalize_top
-    global_route -end_incremental
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion
     reestimate_global_route
     lassign [clock_spread $root] count lowest late highest
     trim_trunks_and_macros $late [expr {$insertion / $scale}] [expr {$::wfb_macro_lead / $scale}] 3.0
@@ -341,7 +347,7 @@ proc balance_on_global_route {rounds} {
         global_route -start_incremental
         lassign [rebalance_leaves $root $target $step $pad_master] added removed
         legalize_top
-        global_route -end_incremental
+        global_route -end_incremental -congestion_iterations 5 -allow_congestion
         reestimate_global_route
         lassign [clock_spread $root] count lowest mean highest
         puts [format "Clock: rebalancing round %d to %.1f ps in steps of %.1f ps added %d and removed %d pads; %d registers %.1f to %.1f ps, mean %.1f ps" \
@@ -367,7 +373,7 @@ proc upsize_on_global_route {root} {
         global_route -start_incremental
         set changed [upsize_slow_clock_drivers $root 200.0]
         legalize_top
-        global_route -end_incremental
+        global_route -end_incremental -congestion_iterations 5 -allow_congestion
         reestimate_global_route
         puts "Clock: slew round $round made $changed clock buffers larger"
         if {$changed == 0} {
