@@ -310,10 +310,10 @@ routing is run. Records of each run are beside this table.
      - 8 edits, 36 nets routed again; 0 slew pins; drop 0.337/0.300% at 36.1 mW
    * - top_place and top_route, twelfth strip (10 um spine columns, margins cleared before each legalization)
      - wfb_top
-     - first global route, hold repair on the global route stalled
-     - -295.8 at the first global route after setup repair
+     - second global route, not converged (stopped)
+     - -295.8 at the first global route after setup repair; -278.8 after hold repair
      - not read
-     - -141.1 on the clock nets' global route before hold repair (4,405 endpoints), -116.9 where the repair stalled
+     - -141.1 on the clock nets' global route before hold repair (4,405 endpoints); +6.2 after it
      - not run
-     - 1478.8 (global placer); 0 in the first global route after the clock's non-default rule was dropped
-     - top registers 1003.3 to 1022.3 ps on global-route parasitics after the trim, one leaf of two at 1081.3 ps
+     - 1478.8 (global placer); 0 in the first global route after the clock's non-default rule was dropped; 1,618 tiles at the second's 20th iteration, over the staging pair
+     - top registers 1003.3 to 1022.3 ps on global-route parasitics after the trim, one leaf of two at 1081.3 ps; 4,029 hold cells
