@@ -32,7 +32,10 @@ hold repair on the global route stalled at -116.9 ps among 4,405 endpoints (runs
 "Twelfth strip, global route"). The clock path report shows where that delay came from
 (runs/top_clock.rst), and the tree stage now leaves out the tree builder's delay buffers and the
 halfway repeaters: 124 ps less insertion after the tree stage's balance on the same placement. The
-thirteenth strip, on the signed-off slice with that tree stage, is being built. Sign-off's drop
+thirteenth strip, on the signed-off slice with that tree stage, read 96 ps less on its first global
+route, but the balance's incremental routes there overflowed and the stage stopped in the flow's
+post-repair incremental route; its tree-stage database is kept in build/ (runs/top_route.rst,
+"Thirteenth strip, tree stage and first global route"). Sign-off's drop
 item at the top stays open as a fault of the tool: its solver draws each hardened slice's whole
 current at the midpoints of the slice's M6 supply straps. Our check `make strip-ir` stands in for
 it and spreads that current over the straps (1.570/1.761% against 0.687/0.599% on the seventh
@@ -85,9 +88,9 @@ Open (each in signoff/pending with its figure, where sign-off judges it):
 
 * the strip at the new outline: the top has not been routed on the new slice, so its timing,
   skew, slew and the flat and skew checks across the hierarchy are from the seventh strip. The
-  twelfth strip's first global route converged with the spine columns; its second has not run,
-  since the hold repair before it stalled. The thirteenth strip (new tree stage, signed-off
-  slice) is being built;
+  twelfth strip's first global route converged with the spine columns, and its second, after
+  4,029 hold delay cells, overflowed over the staging pair. The thirteenth strip (new tree stage,
+  signed-off slice) stopped in its global-route stage for want of headroom in the first route;
 * a repair stage on the routed top: flow/wfb_top/route_eco.tcl chooses its edits (on the seventh
   strip: setup -45.4 to -9.9 ps and hold -37.9 to +0.2 ps, estimated) but has not applied them
   and is not a flow stage yet;
