@@ -567,18 +567,21 @@ latest leaf's mean arrival. The sixth build's registers spanned 94.1 ps at SS af
 all of the strip's 100 ps; on the seventh build's placement estimate the balance took the span
 from 43.7 ps to 28.9 ps.
 
-At the top the tree builder gets only the top's registers and gates. It balances the gates'
-subtrees against each other only coarsely: on the third strip the top's registers were clocked
-from 488 to 683 ps, and three leaves of one fill gate reached registers up to 99 um away. After
+At the top the tree builder gets only the top's registers and gates, and adds no delay buffers of
+its own (``-delay_buffer_derate 0``): with them, and with the leaf balance after them, one
+register's clock path on the twelfth strip passed 7 of the builder's delay buffers and 9 pads. It
+balances the gates' subtrees against each other only coarsely: on the third strip the top's
+registers were clocked from 488 to 683 ps, and three leaves of one fill gate reached registers up
+to 99 um away. After
 the builder, a register more than 30 um from its leaf buffer gets a leaf buffer of its own beside
 it, fed in parallel with the old one, and every leaf is padded with delay buffers (about 30 ps
 each at the slow corner) up to the latest leaf's mean arrival, the pads placed as high in the tree
 as the leaves below allow. Before that, every tree net above the leaves whose buffer stands more
 than 50 um from one of its loads gets a repeater at its loads' centre, since a long wire's delay
-does not follow the corner as a buffer's does. Loads that still stand more than 40 um from their
-buffer are then grouped, and each group gets a repeater halfway between the buffer and the group,
-repeated until no such load is left; a repeater at the loads' centre leaves a long wire ahead of it
-when the loads sit together far away (68.6 um on the ninth strip's fill input subtree). The clock wires are estimated with M3's resistance
+does not follow the corner as a buffer's does. Halfway repeaters toward far groups of loads,
+repeated in rounds, were tried on the tenth to twelfth strips and dropped: they left chains of
+repeaters 20 to 40 um apart, nine of them on the path to the twelfth strip's latest gate, and
+each stage adds to the derated part of the clock paths that hold repair must cover. The clock wires are estimated with M3's resistance
 and capacitance there. Each of the three SRAMs then gets a BUFx12f beside its clock pin, fed from the input net
 of the nearest leaf buffer that is reached from the root through buffers only (never behind a
 clock gate), or from a net further up the tree, until the pin arrives at least 60 ps ahead of
