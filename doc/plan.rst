@@ -412,7 +412,10 @@ than planned because the top synthesized to about 28,700 cells against the
 estimate of 15,000. From west to east it holds the descriptor (pins facing east), the staging SRAM
 for bits 255:0 (MY), a 30 um register channel and the staging SRAM for bits 511:256 (R0), all on
 the slices' south line with 1 um keep-outs, and the logic above them. The register channel takes
-both staging SRAMs' 1,040 signal pins.
+both staging SRAMs' 1,040 signal pins. The LSU data pins under the staging pair reach that channel
+over the SRAMs on M6, the only horizontal layer above a fakeram, so the top's global route keeps
+5% of M6's tracks in reserve where the other layers keep 10 to 30% (runs/top_route.rst, "Fifteenth
+strip, global route").
 
 Slice pins by edge:
 
@@ -556,8 +559,17 @@ sign-off's parasitics with estimates of the moved cells' nets, which the resizer
 now repairs only when the moves cost slack, on placement estimates of every net; on this build they
 did not (setup +6.1 ps, hold +5.5 ps after the 28 moves, estimated). 1,223 nets were routed again.
 Detailed routing came down from 13,564 violations after its first pass to 62 after the 11th and 14
-after the 16th and 17th, at about 4 to 8 minutes a pass, and was stopped in its 18th pass: the ECO
-has not yet produced a routed database, nor a drop map after it.
+after the 16th and 17th, at about 4 to 8 minutes a pass, and was stopped in its 18th pass.
+
+The ECO's detailed routing now stops after 20 passes, takes the wires off the nets that the
+router's report names and calls the router again, up to twice, with the rest of the design
+fixed. Its second whole run (8 threads) went from 14,406 violations after the first pass to 14
+after the 15th to 18th and 5 after the 19th and 20th (the same course as the first run); the
+report named three nets, whose wires were taken off. The second call's first pass covered the
+whole die again (14 minutes) and left 58 violations, and the run was still in that call's second
+pass when this record was written. So the rip-up of the named nets is in the script but has not
+yet been seen to finish, and the ECO has not yet produced a routed database, nor a drop map after
+it.
 
 Clocks, resets and test
 -----------------------

@@ -755,37 +755,67 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+# The first call stops after 20 passes: in the first whole run the count
+# stood at 14 to 16 from the 13th pass on, and each later pass took 4 to 17
+# minutes. The nets that the report names then lose their wires and are
+# routed again from their guides, with the rest of the design fixed.
+lappend arguments -droute_end_iter 20
 set attempt 0
-while {[catch {detailed_route {*}$arguments} message]} {
-    # A pin without an access point stops the router (DRT-1231), also on
-    # nets that were not touched. That pin's net loses its wires, and so does
-    # every net of the stopped call, whose wires and violations the next call
-    # would otherwise keep as fixed.
-    set handle [open $::env(IR_ECO_LOG)]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+set rounds 0
+while 1 {
+    if {[catch {detailed_route {*}$arguments} message]} {
+        # A pin without an access point stops the router (DRT-1231), also on
+        # nets that were not touched. That pin's net loses its wires, and so
+        # does every net of the stopped call, whose wires and violations the
+        # next call would otherwise keep as fixed.
+        set handle [open $::env(IR_ECO_LOG)]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        if {[incr attempt] > 3 || [llength $pins] == 0} {
+            error "IR ECO: detailed routing stopped: $message"
+        }
+        foreach {match pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "IR ECO: DRT-1231 names $pin_name, which has no net"
+            }
+            lappend rerouted [[$iterm getNet] getName]
+        }
+        set rerouted [lsort -unique $rerouted]
+        foreach name $rerouted {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "IR ECO: detailed routing stopped on DRT-1231, attempt $attempt with [llength $rerouted] nets"
+        continue
+    }
+    set handle [open $::env(REPORTS_DIR)/6_ir_eco_drc.rpt]
+    set report [read $handle]
     close $handle
-    if {[incr attempt] > 3 || [llength $pins] == 0} {
-        error "IR ECO: detailed routing stopped: $message"
+    set violations [regexp -all {violation type} $report]
+    if {$violations == 0 || [incr rounds] > 2} {
+        break
     }
-    foreach {match pin_name} $pins {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "IR ECO: DRT-1231 names $pin_name, which has no net"
+    # RIP-UP OF THE NAMED NETS
+    set named {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            error "IR ECO: the routing report names net $name, which the database does not hold"
         }
-        lappend rerouted [[$iterm getNet] getName]
-    }
-    set rerouted [lsort -unique $rerouted]
-    foreach name $rerouted {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            lappend named [$net getName]
         }
     }
-    puts "IR ECO: detailed routing stopped on DRT-1231, attempt $attempt with [llength $rerouted] nets"
+    set named [lsort -unique $named]
+    if {[llength $named] == 0} {
+        break
+    }
+    puts "IR ECO: $violations routing violations after call [expr {$rounds + $attempt}], [llength $named] named nets lose their wires: [join $named { }]"
 }
-set handle [open $::env(REPORTS_DIR)/6_ir_eco_drc.rpt]
-set violations [regexp -all {violation type} [read $handle]]
-close $handle
 if {$violations > 0} {
     error "IR ECO: $violations routing violations left"
 }

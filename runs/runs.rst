@@ -353,3 +353,39 @@ routing is run. Records of each run are beside this table.
      - 14 router violations after the 16th and 17th passes (13,564 after the first)
      - not run
      - 28 clock cells moved, 1,223 nets routed again; straps and vias alone 1.224/1.276 mV against 2.367/2.099 mV
+   * - top_route, fifteenth strip's global route (commit ``f3c4297``)
+     - wfb_top
+     - global-route stage, stopped in the global route from the start after the first hold repair (not converging)
+     - -56.5 on the global route after setup repair; -167.8 after hold repair on the clock-net model
+     - not read
+     - -130.4 on the clock nets' global route before hold repair (4,346 endpoints); +6.5 after it
+     - not run
+     - 0 in the first global route after 15 extra iterations (797,469 um); 341 tiles at the third route's 20th iteration, over ``u_stage_high`` (M6 at capacity 7)
+     - top registers 815.9 to 904.4 ps after the trim, 753.5 to 878.8 ps after two routes from the start; 3,574 hold cells
+   * - top_route, fifteenth strip, region adjustment of 0 over the SRAMs (trial)
+     - wfb_top
+     - first global route, stopped at its 24th extra iteration
+     - not read
+     - not read
+     - not read
+     - not run
+     - 403 tiles at the 20th extra iteration, along the SRAMs' edges (capacity 1 where the region ends)
+     - not read
+   * - top_route, fifteenth strip, 5% of M6 in reserve (this commit's stage)
+     - wfb_top
+     - global-route stage, in the global route from the start after the first hold repair at landing (192 tiles at its 15th extra iteration, as the first run)
+     - -64.6 on the global route after setup repair (launch queue count register); -116.7 after hold repair on the clock-net model
+     - -125.9 after setup repair
+     - -115.3 on the clock nets' global route before hold repair (4,288 endpoints); +10.1 after it
+     - not run
+     - 0 in the first global route after 10 extra iterations (775,609 um) and in every incremental route of the balance
+     - top registers 745.7 to 762.7 ps after the trim; 3,406 hold cells, 1,313 of them in the register channel between the staging SRAMs
+   * - eco-slice, second run (detailed routing stopped after 20 passes, named nets ripped up and routed again)
+     - wfb_slice
+     - detailed routing of the ECO, second router call at landing
+     - +6.1 after the moves (estimated)
+     - not read
+     - +5.5 after the moves (estimated)
+     - 5 router violations after the 19th and 20th passes; 58 after the second call's first pass
+     - not run
+     - as the first run: 28 clock cells moved, 1,223 nets routed again

@@ -17,8 +17,22 @@ set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
+
+# ROUTING OVER THE SRAMS
+# M6 keeps 5% of its tracks in reserve, not 15%. The lsu data pins lie along
+# the south edge under both staging SRAMs (303 of the 512 fill inputs), so
+# their nets leave on M5 and cross the SRAMs on M6, the only horizontal
+# layer over them. On the fifteenth strip the global route from the start
+# after the first hold repair ended its 20th extra iteration with 341
+# congested tiles, 282 of them horizontal, 180 of those over u_stage_high and
+# its east channel, most one track over a capacity of 7 (8.9 M6 tracks a
+# tile less 15%); with 5% the capacity there is 8. A region adjustment of 0
+# over the SRAMs alone, tried first, left the tiles along the SRAMs' edges
+# with a capacity of 1 (59 to 78 congested ones on each edge of a staging
+# SRAM at the first global route's 20th extra iteration, which then did not
+# converge), so the reserve is lowered for the whole layer.
 
 # REPAIR AFTER GLOBAL ROUTING
 # As in the slice, the slew margin applies up to the clock tree stage: with
@@ -184,6 +198,9 @@ proc repair_timing_helper {args} {
     puts [format "Constraints read again: clk registers' mean arrival %.1f ps" [mean_clock_arrival clk slow]]
     wfb_flow_repair_timing_helper -setup {*}$args
     report_slacks "after setup repair, global route"
+    # Checkpoints for reading a stage that stops later on; the flow does not
+    # start from them.
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
 
     set clock_files [write_clock_spef $::env(OBJECTS_DIR)/grt_hold]
     estimate_parasitics -placement
@@ -196,6 +213,7 @@ proc repair_timing_helper {args} {
         -max_buffer_percent 40 {*}$args
     report_slacks "after hold repair, same model"
     legalize_top
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_hold.odb
 
     do_global_route ""
     reestimate_global_route

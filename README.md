@@ -40,12 +40,18 @@ staging registers, whose gated clock, the fill input gate's subtree, is the stri
 sets the balance's target) and registers into the staging SRAMs (592). On the one such path
 read in full, about 78 of its 94.5 ps between reference and capture clock are the 5% derates on
 an insertion delay near 800 ps, for which the port budgets' reference gets no clock reconvergence
-credit. The tree stage meant to leave out the tree builder's delay buffers
-did not (`-delay_buffer_derate 0` leaves its latency balance on); with `-no_insertion_delay` and
-registers beside clock gates on leaves of their own, this commit's tree stage clocks the top's
-registers 124 ps earlier at the same span, and 1,438 endpoints miss hold on its placement
-estimate against 1,875 (runs/top_clock.rst, "Fifteenth strip's tree stage"); its global-route
-stage has not run. Sign-off's drop
+credit. The tree stage now leaves out the tree builder's latency balance (`-no_insertion_delay`) and puts
+registers beside clock gates on leaves of their own (runs/top_clock.rst, "Fifteenth strip's tree
+stage"). Its global-route stage, with 5% of M6 kept in reserve where 15% was, routes the first
+time in 275 s after 10 extra iterations, balances the top's registers to within 17.0 ps (745.7 to
+762.7 ps) with no overflow in any incremental route, and leaves setup at -64.6 ps after repair
+(the launch queue's count register). Hold still misses at 4,288 endpoints before repair, by the
+derates on the insertion delay and the SRAMs' hold time rather than by skew, and the repair's
+3,406 delay cells, 1,313 of them in the register channel between the staging SRAMs, again keep
+the global route from the start after the repair from converging over `u_stage_high` (192
+tiles at its 15th extra iteration). The LSU data pins lie under the staging SRAMs, so their nets,
+the SRAMs' read data and the delay cells all meet in that channel: the next change is to the
+floorplan (runs/top_route.rst, "Fifteenth strip, global route with 5% of M6 in reserve"). Sign-off's drop
 item at the top stays open as a fault of the tool: its solver draws each hardened slice's whole
 current at the midpoints of the slice's M6 supply straps. Our check `make strip-ir` stands in for
 it and spreads that current over the straps (1.570/1.761% against 0.687/0.599% on the seventh
@@ -97,14 +103,12 @@ top drop item), `make signoff`, `make handoff` with its views, and the integrati
 Open (each in signoff/pending with its figure, where sign-off judges it):
 
 * the strip at the new outline: the top has not been routed on the new slice, so its timing,
-  skew, slew and the flat and skew checks across the hierarchy are from the seventh strip. The
-  fourteenth strip's first global route and balance converge; its global route from the start
-  after the first hold repair's 4,198 delay cells did not, over the staging pair (as the
-  twelfth strip's). This commit's tree stage (124 ps less insertion, 23% fewer hold misses on
-  placement estimates) is built in build/ but not yet routed. Next: its global-route stage, fewer
-  hold cells at the staging pair (a fill input subtree that is not the strip's latest, or fill
-  data registers clocked early on purpose), and the path from `launch_ready` to the launch
-  queue's entry gate enables (-92.8 ps on the fourteenth strip's global route);
+  skew, slew and the flat and skew checks across the hierarchy are from the seventh strip. This
+  commit's global-route stage converges through the balance and setup repair, but not after the
+  first hold repair, whose delay cells crowd the register channel between the staging SRAMs.
+  Next: the LSU data pins out from under the staging SRAMs with rows for the fill data registers
+  and their delay cells beside them, then the path from `launch_ready` to the launch queue's
+  count register (-64.6 ps on the global route);
 * a repair stage on the routed top: flow/wfb_top/route_eco.tcl chooses its edits (on the seventh
   strip: setup -45.4 to -9.9 ps and hold -37.9 to +0.2 ps, estimated) but has not applied them
   and is not a flow stage yet;
@@ -112,9 +116,11 @@ Open (each in signoff/pending with its figure, where sign-off judges it):
   virus on the new outline, which neither `make strip-ir` nor sign-off has measured yet;
 * the drop ECO of the hand-off: `make eco-slice` finds the slice's hot spots on the sign-off map
   and its straps and vias alone bring the worst pin from 2.367 to 1.276 mV on a copy; the whole
-  ECO ran once (28 clock cells moved, no repair needed, 1,223 nets routed again), but its
-  detailed routing was still at 14 violations after 17 passes when it was stopped, so there is
-  no routed ECO database or drop map after it yet (doc/plan.rst, "Hot spots and the drop ECO");
+  ECO ran twice (28 clock cells moved, no repair needed, 1,223 nets routed again); its
+  detailed routing reaches 5 violations after 20 passes, and the second call that follows the
+  rip-up of the three named nets had not finished (58 violations after its first pass over the
+  whole die), so there is no routed ECO database or drop map after it yet (doc/plan.rst, "Hot
+  spots and the drop ECO");
   the top's ECO is not written;
 * `make handoff` stops on this commit's databases, since the top's final database is still the
   803.4 um strip;
