@@ -225,7 +225,11 @@ full pass's constraints, flow scripts and run records.
        balance, with every incremental route given 30 iterations, left the top's registers at
        935.6 to 1001.8 ps after the trim; each global route from the start after it widened
        them again (882.7 to 1025.2 ps), since it routes the clock nets anew
-       (runs/top_route.rst, "Fourteenth strip, global route")
+       (runs/top_route.rst, "Fourteenth strip, global route"). With 5% of M6 in reserve the
+       fifteenth strip's balance left the top's registers at 745.7 to 762.7 ps on the global
+       route, with no route from the start after it (runs/top_route.rst, "Fifteenth strip,
+       global route with 5% of M6 in reserve"); the span across the strip after routing is not
+       measured
    * - 24
      - The slice routes at 58.3% against the specified 52%.
      - serious

@@ -373,7 +373,7 @@ routing is run. Records of each run are beside this table.
      - not read
    * - top_route, fifteenth strip, 5% of M6 in reserve (this commit's stage)
      - wfb_top
-     - global-route stage, in the global route from the start after the first hold repair at landing (192 tiles at its 15th extra iteration, as the first run)
+     - global-route stage, stopped in the global route from the start after the first hold repair (320 tiles at its 20th extra iteration; the first run's 341)
      - -64.6 on the global route after setup repair (launch queue count register); -116.7 after hold repair on the clock-net model
      - -125.9 after setup repair
      - -115.3 on the clock nets' global route before hold repair (4,288 endpoints); +10.1 after it

@@ -48,8 +48,8 @@ time in 275 s after 10 extra iterations, balances the top's registers to within 
 (the launch queue's count register). Hold still misses at 4,288 endpoints before repair, by the
 derates on the insertion delay and the SRAMs' hold time rather than by skew, and the repair's
 3,406 delay cells, 1,313 of them in the register channel between the staging SRAMs, again keep
-the global route from the start after the repair from converging over `u_stage_high` (192
-tiles at its 15th extra iteration). The LSU data pins lie under the staging SRAMs, so their nets,
+the global route from the start after the repair from converging over `u_stage_high` (320
+tiles at its 20th extra iteration, stopped). The LSU data pins lie under the staging SRAMs, so their nets,
 the SRAMs' read data and the delay cells all meet in that channel: the next change is to the
 floorplan (runs/top_route.rst, "Fifteenth strip, global route with 5% of M6 in reserve"). Sign-off's drop
 item at the top stays open as a fault of the tool: its solver draws each hardened slice's whole
