@@ -566,10 +566,15 @@ router's report names and calls the router again, up to twice, with the rest of 
 fixed. Its second whole run (8 threads) went from 14,406 violations after the first pass to 14
 after the 15th to 18th and 5 after the 19th and 20th (the same course as the first run); the
 report named three nets, whose wires were taken off. The second call's first pass covered the
-whole die again (14 minutes) and left 58 violations, and the run was still in that call's second
-pass when this record was written. So the rip-up of the named nets is in the script but has not
-yet been seen to finish, and the ECO has not yet produced a routed database, nor a drop map after
-it.
+whole die again (14 minutes, 58 violations), and after its 20 passes the same 5 violations stood
+on the same three nets: M3 shorts and spacing between ``net5669``, ``net4029`` and ``_03267_`` and
+VDD or VSS at x 81.7 um, y 43.5 um and x 118.2 um, y 49.9 um. The supply reaches M3 only in via
+stacks, so the likely cause is a stack of the ECO's standing where those nets reach their pins;
+whether the stacks there are the ECO's own was not read, since the run was stopped in its third
+call and left no database. Routing the named nets again cannot clear such a conflict: the next
+step is that the ECO drops or moves its stacks where the router reports a supply shape, or keeps
+them clear of pin access from the start. The ECO has not yet produced a routed database, nor a
+drop map after it.
 
 Clocks, resets and test
 -----------------------

@@ -382,10 +382,10 @@ routing is run. Records of each run are beside this table.
      - top registers 745.7 to 762.7 ps after the trim; 3,406 hold cells, 1,313 of them in the register channel between the staging SRAMs
    * - eco-slice, second run (detailed routing stopped after 20 passes, named nets ripped up and routed again)
      - wfb_slice
-     - detailed routing of the ECO, second router call at landing
+     - detailed routing of the ECO, stopped in its third router call
      - +6.1 after the moves (estimated)
      - not read
      - +5.5 after the moves (estimated)
-     - 5 router violations after the 19th and 20th passes; 58 after the second call's first pass
+     - 5 router violations after the 19th and 20th passes, the same 5 after the second call's 20 passes (M3 conflicts of three nets with VDD and VSS)
      - not run
      - as the first run: 28 clock cells moved, 1,223 nets routed again

@@ -117,10 +117,10 @@ Open (each in signoff/pending with its figure, where sign-off judges it):
 * the drop ECO of the hand-off: `make eco-slice` finds the slice's hot spots on the sign-off map
   and its straps and vias alone bring the worst pin from 2.367 to 1.276 mV on a copy; the whole
   ECO ran twice (28 clock cells moved, no repair needed, 1,223 nets routed again); its
-  detailed routing reaches 5 violations after 20 passes, and the second call that follows the
-  rip-up of the three named nets had not finished (58 violations after its first pass over the
-  whole die), so there is no routed ECO database or drop map after it yet (doc/plan.rst, "Hot
-  spots and the drop ECO");
+  detailed routing reaches 5 violations after 20 passes, all M3 conflicts between three signal
+  nets and the supply, and routing those nets again left the same 5, so there is no routed ECO
+  database or drop map after it yet; the ECO's via stacks there are the likely cause
+  (doc/plan.rst, "Hot spots and the drop ECO");
   the top's ECO is not written;
 * `make handoff` stops on this commit's databases, since the top's final database is still the
   803.4 um strip;
