@@ -301,7 +301,7 @@ all four until ``reg_ack`` rises. The buffer performs the access in the ``clk`` 
 ``reg_ack``. For a read, ``reg_rdata`` holds the value when ``reg_ack`` rises, and keeps it until
 the next read completes. The master then lowers ``reg_req``, the buffer lowers ``reg_ack``, and the
 master may raise ``reg_req`` again only after ``reg_ack`` is low. An access takes about five
-``clk`` cycles and four ``reg_clk`` cycles.
+``clk`` cycles and five ``reg_clk`` cycles.
 
 Registers are 32 bits wide and indexed by ``reg_addr``. Unlisted indices read zero and ignore
 writes. Bits not listed read zero.
