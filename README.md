@@ -10,14 +10,14 @@ top level `wfb_top` (ring control, descriptor SRAM, launch queue, spill and fill
 
 ![Routed wfb_top](runs/img/wfb_top_routed.png)
 
-The routed strip `wfb_top` of the sixteenth strip run, on the RTL before the read and register
-port mends, 879.34 x 98.82 um (8.9:1), M2 to M7:
+The routed strip `wfb_top` of the seventeenth strip run, on the mended RTL,
+879.34 x 98.82 um (8.9:1), M2 to M7:
 `u_slice0` to `u_slice3` (the slices as abstracts at their 52% outline of 167.4 x 85.32 um,
 `u_slice2` and `u_slice3` mirrored) around the top region with the descriptor against the south
 edge and the two staging SRAMs level with the slices' north edges. Its detailed routing ended with
-38 violations and it is not signed off (below). The routed slice is in
-runs/img/wfb_slice_routed.png and the virus drop over the whole strip (seventh strip and third
-slice build) in runs/img/wfb_strip_ir_virus.png.
+no violation, and sign-off passes on drc, lvs, routing and skew but not on timing, slew and drop
+(below). The routed slice is in runs/img/wfb_slice_routed.png and the virus drop over the whole
+strip in runs/img/wfb_strip_ir_virus.png.
 
 ## Status
 
@@ -38,61 +38,62 @@ and sign-off on it passes again with 29 checks (runs/slice_signoff.rst, same hea
 item passes on a virus window lighter than the specified virus (below), so the slice's drop is
 not signed off at the specified condition.
 
-The strip is **not signed off**. Its last routed layout, the sixteenth strip in the picture above,
-is of the RTL before the mends (runs/top_route.rst, "Sixteenth strip"): detailed routing stopped
-with 38 violations, the flow's final report read setup -124.2 ps and hold -26.2 ps, and sign-off
-was not run on it. Three of its causes are mended in this commit's top flow and the fourth is not:
+The strip is **not signed off**. The seventeenth strip in the picture above is the mended RTL
+laid out by this commit's top flow on the signed-off slice (runs/top_place.rst and
+runs/top_route.rst, "Seventeenth strip"). Detailed routing ended with no violation after eight
+passes, where the sixteenth strip stopped at 38: the top's M6 supply pieces now end at least
+0.54 um from every slice, the tracks beside `reg_clk` stay free, and global routing leaves its last
+congested tile to the detailed router instead of routing again from the start, which had moved the
+balanced clock wires. `signoff run signoff/wfb_top.toml --record` on it (runs/top_signoff.rst,
+"Seventeenth strip") passes drc, lvs, routing, equiv, gatesim with BIST, crossings, power, skew
+and port skew, and hold at every corner. What it leaves open, each in signoff/pending:
 
-* 36 router violations stood where the top's M6 supply pieces ended on an M5 strap 0.15 um from the
-  mirrored `u_slice2`'s feedthrough pins; every M6 piece now ends at least 0.54 um from a slice
-  (flow/wfb_top/strap_ends.tcl);
-* one stood between `reg_rst_n` and `reg_clk` on adjacent M6 tracks; `reg_clk` now keeps the tracks
-  beside its pin free;
-* the hold miss and a -88.3 ps setup path into a staging SRAM came from four global routes from
-  the start, each run for 1 to 3 congested tiles at the staging SRAMs' corners, which moved the
-  clock wires after the balance; up to 10 such tiles are now left to the detailed router;
-* the setup miss from `launch_ready` on the west edge to the launch queue, 350 um away (-111.8 ps
-  on the sixteenth strip's global route), needs the queue to answer `launch_ready` near the west
-  edge, a change to the RTL and the plan that has not been made.
+* setup: -357.5 ps at SS, worst `launch_ready` into the launch queue's entry gate enables. The
+  port's 550 ps count from the registers' mean clock arrival, the gates' clock pins come about
+  220 ps before it, and the path crosses 350 um from the west edge, so the queue must answer
+  `launch_ready` near that edge, a change to the RTL and the plan that has not been made. The
+  other misses are within 49 ps: `cons_ready` into `u_slice0`, `prod_valid` into the ring's stage
+  gates (also early gate clocks), and five register paths inside the top;
+* slew: 79 pins at SS, 53 of them the slices' own 80 ps input limit on the feedthrough and fill
+  inputs that the top drives across the channels; clock slew 83.5 ps at TT (limit 60 ps) on five
+  registers of one fill gate's subtree, 21 to 25 um from their leaf buffers;
+* drop: sign-off's drop item at the top stays open as a fault of the tool: its solver draws each
+  hardened slice's whole current at the midpoints of the slice's M6 supply straps (2.438% VDD and
+  1.923% VSS against 1.9%). Our check `make strip-ir` stands in for it and spreads that current
+  over the straps: 0.664/0.626% at the top, and `make strip-drop` reads 0.808/0.780% over the whole
+  strip against 2.4%. Every drop figure, at both levels, is taken on the `test=virus` window, which
+  holds 670 producer records and 710 reads in 2,000 cycles where the specified virus has 1,000 of
+  each, so the drop target is judged on a lighter workload than the specification's and stays
+  open (`virus_window`).
 
-TOP_RUN_SENTENCE
-
-Sign-off's drop item at the top stays open as a fault of the tool: its solver draws each hardened
-slice's whole current at the midpoints of the slice's M6 supply straps. Our check `make strip-ir`
-stands in for it and spreads that current over the straps (1.570/1.761% against 0.687/0.599% on
-the seventh strip's sign-off at workload power, runs/power_virus.rst). Every drop figure, at both
-levels, is taken on the `test=virus` window, which holds 670 producer records and 710 reads in
-2,000 cycles where the specified virus has 1,000 of each, so the drop target is judged on a lighter
-workload than the specification's and stays open (signoff/pending, `virus_window`). Figures in the
-table come from these runs:
+Figures in the table come from these runs:
 
 * slice: `signoff run signoff/wfb_slice.toml --record` at commit `fb7561f` on the seventh slice
   build repeated from an empty build folder (runs/slice_route.rst and runs/slice_signoff.rst,
   "Seventh slice build from an empty build folder"): `SIGNOFF PASS`, 29 checks;
 * bench figures: `make ci` at this commit;
-* top: `signoff run signoff/wfb_top.toml --record` on the seventh strip (803.4 um, third slice
-  build), built with the flow of commit `2d41272` (runs/top_route.rst and runs/top_signoff.rst,
-  "Seventh strip run"), on the RTL before the mends: slack, electrical and levels open;
-* drop with the power virus: `signoff run --only power,ir` at both levels and `make strip-drop` on
-  the third slice build and the seventh strip (runs/power_virus.rst); the spread-current figures
-  from `make strip-ir` on a copy of the seventh strip's sign-off (workload power);
-* own checks across the hierarchy (`make flat-timing clock-skew layout-check scan-sim-top
-  xprop-sim`) on the seventh strip and third slice build.
+* top: `signoff run signoff/wfb_top.toml --record` at commit `SIGNOFF_COMMIT` on the seventeenth
+  strip, built with this commit's flow (runs/top_route.rst and runs/top_signoff.rst, "Seventeenth
+  strip"): SIGNOFF_VERDICT;
+* drop: that run's `ir` item, and `make strip-ir` and `make strip-drop` on it and the slice's
+  sign-off run;
+* own checks across the hierarchy (`make layout-check clock-skew flat-timing scan-sim-top
+  xprop-sim`) on the seventeenth strip and the seventh slice build.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | ring records per 1,000 cycles, saturated | at least 1,000 | 1,000 | bench `test=workload` |
 | record read latency | at most 8 cycles | 7 | bench `test=latency` |
-| BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim) | seventh strip, sixth slice build |
-| setup, both modes, SS | met | slice +6.1 ps (seventh build with the ECO, signed off again at `fb7561f`); top -45.5 ps (seventh strip); flat -87.3 ps inside `u_slice2` (seventh strip, sixth-build budgets) | sign-off, `make flat-timing` |
-| hold, both modes, FF | met | slice +5.5 ps (seventh build with the ECO, signed off again at `fb7561f`); top -37.9 ps at FF (seventh strip); flat -37.9 ps | sign-off, `make flat-timing` |
+| BIST on every macro | passes on the final netlist | passes on both levels' final netlists (gatesim) | seventeenth strip, seventh slice build |
+| setup, both modes, SS | met | slice +6.1 ps (seventh build with the ECO, signed off again at `fb7561f`); top -357.5 ps (seventeenth strip, `launch_ready`); flat -368.2 ps at the top, -67.3 ps inside `u_slice0` | sign-off, `make flat-timing` |
+| hold, both modes, FF | met | slice +5.5 ps (seventh build with the ECO, signed off again at `fb7561f`); top met at every corner (+0.02 ps at FF, seventeenth strip); flat -4.2 ps at FF inside `u_slice3` | sign-off, `make flat-timing` |
 | slice utilization | 52% +- 3 | 53.2% routed (seventh build, flow report); 46.5% placed | flow report, `make slice-check` |
 | slice outline | at most 14,300 um2 | 167.4 x 85.32 um, 14,283 um2 | flow settings |
-| strip outline | at most 88,000 um2 | 879.34 x 98.82 um, 86,896 um2 (sixteenth strip, routed with 38 violations; seventeenth strip at the same outline) | flow settings |
-| channels between partitions | at most 10 um | 8.09 um at the new outline (floorplan); 8.17 and 8.03 um routed (seventh strip) | `make layout-check` |
-| SLVT share of cells | at most 35% | 13.3% of the strip's cells (seventh strip) | `make layout-check` |
-| skew in the `clk` domain | at most 100 ps | 102.3 ps at SS, 102.5 ps at FF (seventh strip) | `make clock-skew` |
-| static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | open: every figure here is on the `test=virus` window, which holds 670 producer records and 710 reads in 2,000 cycles where the specified virus has 1,000 of each (signoff/pending, `virus_window`). With `test=virus` (all clock gates open): slice 0.337/0.301% (seventh build, signed off again at `fb7561f`); top 2.675/2.999% and whole strip 3.427/3.668% at virus power, 4.28/4.59% at 1.25 times (seventh strip, third slice build, slice current drawn at its terminal). With the slice current spread over its straps (`make strip-ir`, seventh strip, workload power, not the virus): top 0.687/0.599%, whole strip 0.687/0.692% | sign-off `ir` (top: tool fault, open), `make strip-ir`, `make strip-drop` |
+| strip outline | at most 88,000 um2 | 879.34 x 98.82 um, 86,896 um2 (seventeenth strip, routed) | flow settings |
+| channels between partitions | at most 10 um | 8.088 and 8.040 um routed (seventeenth strip) | `make layout-check` |
+| SLVT share of cells | at most 35% | 16.7% of the strip's logic cells (seventeenth strip) | `make layout-check` |
+| skew in the `clk` domain | at most 100 ps | 69.1 ps at SS, 58.6 ps at FF over 28,246 sinks (seventeenth strip) | `make clock-skew` |
+| static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | open: every figure here is on the `test=virus` window, which holds 670 producer records and 710 reads in 2,000 cycles where the specified virus has 1,000 of each (signoff/pending, `virus_window`). On that window: slice 0.337/0.301% (seventh build, signed off again at `fb7561f`); top 2.438/1.923% with each slice's current drawn at its strap midpoints (sign-off, seventeenth strip), 0.664/0.626% with it spread over the straps (`make strip-ir`); whole strip 0.808/0.780% at virus power, 1.010/0.975% at 1.25 times (`make strip-drop`, seventeenth strip) | sign-off `ir` (top: tool fault, open), `make strip-ir`, `make strip-drop` |
 | scan shift through every chain | every chain shifts | top 41 chains pass (seventh strip), slice 8 chains and 5,545 flops pass (seventh slice build) | `make scan-sim-top scan-sim-slice` |
 | control outputs known after reset | no X | pass, both resets | `make xprop-sim` |
 | strip shape | about 6:1, under 100 um tall | 879.34 x 98.82 um, 8.9:1, because the slices stand at 52% and the height stays under two bump pitches | doc/plan.rst |
