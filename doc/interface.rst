@@ -476,7 +476,8 @@ transfer accepted before ``rst_n`` rose. A system whose LSU cannot promise this 
 ``reg_rst_n`` resets only the ``reg_clk`` side of the register port: ``reg_ack`` and
 ``reg_rdata`` go to zero. The master must hold ``reg_req`` low while ``reg_rst_n`` is low. A write
 in progress when ``reg_rst_n`` is asserted may or may not take effect. The core domain and its
-registers are not affected.
+registers are not affected. Both resets are asserted at power-up, since ``rst_n`` does not clear
+the ``reg_clk`` side.
 
 .. list-table::
    :header-rows: 1

@@ -871,8 +871,10 @@ netlists:
        exactly the chain's length earlier with the chain's polarity
    * - ``xprop-sim``
      - Icarus, four-state, from an all-X start: after both resets at their minimum lengths, and
-       after ``rst_n`` alone, every ready, valid and acknowledge output is known in every cycle,
-       and each payload is known while its valid is high, through spill, refill and reads
+       in a second run after a later ``rst_n`` alone with ``reg_rst_n`` high (a register read
+       raised in that reset answered after it), every ready, valid and acknowledge output is known
+       in every cycle, and each payload is known while its valid is high, through spill, refill and
+       reads
    * - ``flat-timing``
      - the top's netlist with each slice resolved to the slice's netlist and parasitics, setup and
        hold in both modes at SS and FF, one corner a session

@@ -397,15 +397,15 @@ module xprop_tb;
     end
 
     // RESETS AT THEIR MINIMUM LENGTHS
-    // Both start unknown, as at power-up. With resets=core the register
-    // port reset stays high and the core reset alone clears that side too.
+    // Both start unknown, as at power-up, and both resets clear them: a core
+    // reset leaves the register port's reg_clk side running, so only
+    // reg_rst_n clears that side. With resets=core a core reset alone follows
+    // later (CORE RESET ALONE).
     rst_n = 1'bx;
-    reg_rst_n = resets == "core" ? 1'b1 : 1'bx;
+    reg_rst_n = 1'bx;
     #3.3;
     rst_n = 1'b0;
-    if (resets != "core") begin
-      reg_rst_n = 1'b0;
-    end
+    reg_rst_n = 1'b0;
     @(negedge clk);
     in_reset = 1'b1;
     in_core_reset = 1'b1;
@@ -417,11 +417,9 @@ module xprop_tb;
         in_core_reset = 1'b0;
       end
       begin
-        if (resets != "core") begin
-          repeat (4) @(posedge reg_clk);
-          #1.1;
-          reg_rst_n = 1'b1;
-        end
+        repeat (4) @(posedge reg_clk);
+        #1.1;
+        reg_rst_n = 1'b1;
       end
     join
     in_reset = 1'b0;
@@ -429,6 +427,39 @@ module xprop_tb;
 
     // IDLE
     wait_cycles(200);
+
+    // CORE RESET ALONE
+    // rst_n low for its minimum of 16 cycles with reg_rst_n high. Every valid
+    // and ready output must be low in it and reg_ack known in every cycle,
+    // and a read of ID that the master raises in the reset is answered after
+    // it ends.
+    if (resets == "core") begin
+      register_access(1'b0, 8'h00, 'x, read_data);
+      // Asserted between edges, as at power-up, and judged from the next
+      // falling edge on.
+      @(negedge clk);
+      #0.3;
+      rst_n = 1'b0;
+      @(negedge clk);
+      in_core_reset = 1'b1;
+      fork
+        begin
+          wait_cycles(2);
+          register_access(1'b0, 8'h00, 'x, read_data);
+        end
+        begin
+          repeat (16) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+          in_core_reset = 1'b0;
+        end
+      join
+      if (read_data !== 32'h5746_4201) begin
+        fail($sformatf("ID read across the core reset reads %h", read_data));
+      end
+      register_accesses += 2;
+      wait_cycles(200);
+    end
 
     // REGISTERS
     register_access(1'b0, 8'h00, 'x, read_data);
@@ -439,7 +470,7 @@ module xprop_tb;
     register_access(1'b1, 8'h03, 32'd4, read_data);
     register_access(1'b1, 8'h04, 32'h0001_0000, read_data);
     register_access(1'b1, 8'h01, 32'd1, read_data);
-    register_accesses = 5;
+    register_accesses += 5;
 
     // RECORDS WITH THE DISPATCHER STALLED
     // Four fill the launch queue and the rest wait, so the oldest waiting
