@@ -167,8 +167,9 @@ full pass's constraints, flow scripts and run records.
        straps, draws both rails over the whole strip on one scale and fails over 2.4% of 0.7 V.
        The top's drop comes from ``make strip-ir``, which spreads each slice's power over its M6
        pin straps by the slice's own via currents, because sign-off's solver draws a hardened
-       block's whole current at its strap midpoints (1.570/1.761% there against 0.687/0.599%
-       spread, seventh strip, workload power); sign-off's top drop item stays open for that reason.
+       block's whole current at its strap midpoints (2.438/1.923% there against 0.664/0.626%
+       spread, seventeenth strip, on the virus window); sign-off's top drop item stays open for
+       that reason.
      - ``make strip-drop`` and its four self-test cases, ``make strip-ir`` and its two
    * - 20
      - Flat timing misses setup by 87.3 ps inside ``u_slice2`` where the slice's and the top's own
@@ -179,8 +180,9 @@ full pass's constraints, flow scripts and run records.
        repair and sign-off bound the edge, and the slow views are written with 80 ps input edges.
        A weaker driving cell in the slice's SDC was tried and dropped (it adds its own delay to
        every input budget).
-     - flat timing against both levels' sign-off on the same paths (not yet run on a strip with
-       this change)
+     - flat timing on the seventeenth strip and the seventh slice build: the store inputs of
+       ``u_slice1`` and ``u_slice2`` pass (+22.7 ps); the outer slices miss at
+       ``u_return.head[168]`` (-67.3 ps in ``u_slice0``, -38.1 ps in ``u_slice3``), still open
    * - 21
      - The fill spine's budget (250 + 150 + 20 + 550 of 970 ps) leaves no margin, and the third
        build's feedthrough missed it by 30.3 ps with a repeater pushed beside a store.
@@ -193,7 +195,8 @@ full pass's constraints, flow scripts and run records.
        (plan, "Port budgets"). Registering the spine at each slice's inner edge stays the next
        step if flat timing still misses 10 ps of slack there.
      - slice sign-off (``feed_fill_in`` to ``feed_fill_out``: -29.0 ps in the sixth build, +6.0 ps
-       in the seventh), flat timing (not yet run on the seventh build)
+       in the seventh), flat timing on the seventeenth strip (each slice's worst setup path ends at
+       its return buffer or a store's write data, not on the fill spine)
    * - 22
      - The routed database gets no timing repair, so hold, setup and slew misses that appear only
        with extracted parasitics stay until sign-off; the one attempt ended at 1,049,986 router
@@ -210,7 +213,9 @@ full pass's constraints, flow scripts and run records.
        top has no routed repair stage yet.
      - slice: ECO routed clean (0 router violations, 0 slew pins, setup +6.1 ps, hold +5.5 ps) and
        slice sign-off ``SIGNOFF PASS`` (runs/slice_route.rst, routed slew ECO;
-       runs/slice_signoff.rst); top: runs/top_route.rst, post-route repair trials
+       runs/slice_signoff.rst); top: runs/top_route.rst, post-route repair trials; the
+       seventeenth strip meets hold at every corner without one, and its slew and setup misses
+       stay (runs/top_signoff.rst, "Seventeenth strip")
    * - 23
      - A balance pad is worth about 33 ps, so the top's registers span 94.6 ps and the skew across
        the strip cannot land within 100 ps.
@@ -236,8 +241,9 @@ full pass's constraints, flow scripts and run records.
        (runs/top_route.rst, "Fourteenth strip, global route"). With 5% of M6 in reserve the
        fifteenth strip's balance left the top's registers at 745.7 to 762.7 ps on the global
        route, with no route from the start after it (runs/top_route.rst, "Fifteenth strip,
-       global route with 5% of M6 in reserve"); the span across the strip after routing is not
-       measured
+       global route with 5% of M6 in reserve"). The routed seventeenth strip spans 69.1 ps at SS
+       and 58.6 ps at FF across its 28,246 sinks (``make clock-skew``, runs/top_signoff.rst,
+       "Seventeenth strip")
    * - 24
      - The slice routes at 58.3% against the specified 52%.
      - serious

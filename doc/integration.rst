@@ -8,9 +8,9 @@ register file (north) and the load-store unit (south), and sees only the strip's
 views. The slice views are handed over as well, for hierarchical timing and for reading the
 strip's layout.
 
-Neither level is signed off yet. Every figure below names the run that made it. The strip at its
-present outline has not been routed, so its routed figures come from the seventh strip, which was
-803.4 um long, and will change with the closure runs (see "Open items").
+The slice is signed off and the strip is not (see "Open items"). Every figure below names the run
+that made it. The strip's routed figures come from the seventeenth strip, the first routed at the
+present outline, and will change with the closure runs.
 
 Outline
 -------
@@ -54,7 +54,7 @@ Pins
 
 Pin positions follow rules in the pin scripts (flow/wfb_top/pins.tcl, flow/wfb_slice/pins.tcl)
 rather than fixed coordinates, so exact positions come from the top LEF of each hand-off. Sides
-and layers below are those of the scripts, and the routed seventh strip has 2,208 pins on the
+and layers below are those of the scripts, and the routed seventeenth strip has 2,208 pins on the
 north edge, 1,211 on the south edge, 143 on the west edge and none on the east edge.
 
 The budget is the chip's share of the cycle outside the strip, in and out, counted from the
@@ -118,7 +118,7 @@ eats into the strip's own share.
      - ``launch_valid``, ``launch_ready``, ``launch_data``
      - west
      - M4, M6
-     - within the north band's height (y = 88.9 to 98.3 um on the seventh strip)
+     - within the north band's height (y = 88.9 to 93.3 um on the seventeenth strip)
    * - register port (2.5 ns on ``reg_clk``)
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``
@@ -188,7 +188,7 @@ straps.
 
 The rest of the grid belongs to the strip. M8 straps stand every 5.4 um per net and M7 straps
 every 10.8 um over the whole die, with M5 and M6 straps outside the slices. Inside each slice the
-M5 straps are 2.7 um apart, and its M6 straps are its supply pins. The routed seventh strip's
+M5 straps are 2.7 um apart, and its M6 straps are its supply pins. The routed seventeenth strip's
 database also has VDD and VSS pin shapes on M8 at the die's ends. The strip is fed at the bumps,
 not there.
 
@@ -206,25 +206,26 @@ in the bumps, the package and any chip grid above M9 must come from the chip's o
      - measured (VDD / VSS)
    * - top, bumps to slice pins and the top's cells
      - 1.9%
-     - 2.675 / 2.999% with ``test=virus`` (seventh strip, sign-off ``ir``), where the tool draws
-       each slice's current at one node. With the current spread over the slice's straps
-       (``make strip-ir`` at workload power, the power virus record, "The slices' current at the
-       top") 0.687 / 0.599%.
+     - 2.438 / 1.923% with ``test=virus`` (seventeenth strip, sign-off ``ir``), where the tool
+       draws each slice's current at its strap midpoints. With the current spread over the slice's
+       straps (``make strip-ir``, same run) 0.664 / 0.626%.
    * - slice, its pins to its cells
      - 0.5%
-     - 0.338 / 0.300% with ``test=virus`` (seventh slice build, sign-off ``ir``)
+     - 0.337 / 0.301% with ``test=virus`` (seventh slice build repeated from an empty build
+       folder, sign-off ``ir``)
    * - whole strip
      - 2.4%
-     - 3.427 / 3.668% with ``test=virus`` (``make strip-drop``, seventh strip on the third slice
-       build, lumped slice current). Spread, at workload power, 0.687 / 0.692%.
+     - 0.808 / 0.780% with ``test=virus`` (``make strip-drop``, seventeenth strip on the seventh
+       slice build, slice current spread over its straps), 1.010 / 0.975% at 1.25 times
    * - chip above the bumps
      - none
      -
 
-The strip drew 176.6 mW with ``test=virus`` (``signoff run --only power,ir`` on the seventh strip,
-with the third slice build's power),
-about 250 mA a rail at 0.7 V, or 7 mA a bump. The SRAMs count as fixed estimates in that figure
-(see "SRAM macros"). The virus drop on the present outline has not been measured.
+The strip drew 185.7 mW with ``test=virus`` (sign-off ``power`` on the seventeenth strip, each
+slice at the 36.2 mW of its own run), about 265 mA a rail at 0.7 V, or 7.4 mA a VDD bump. The
+SRAMs count as fixed estimates in that figure (see "SRAM macros"). Every drop figure here is
+taken on the ``test=virus`` window, which holds about two thirds of the specified virus's writes
+and reads, so the drop target is judged on a lighter workload than the specification's.
 
 Clocks
 ------
@@ -242,14 +243,15 @@ Clocks
      - north edge, M5
      - 1.0 GHz
      - 100 MHz
-     - from the pin, mean 669.5 ps at SS (611.4 to 713.8 ps) and 400.1 ps at FF (366.9 to
-       469.4 ps) over 28,246 sinks, so 102.3 ps and 102.5 ps of skew (``make clock-skew``,
-       seventh strip)
+     - from the pin, mean 727.3 ps at SS (690.2 to 759.3 ps) and 434.2 ps at FF (411.2 to
+       469.8 ps) over 28,246 sinks, so 69.1 ps and 58.6 ps of skew (``make clock-skew``,
+       seventeenth strip)
    * - ``reg_clk``
      - west edge, M4
      - 200 MHz
      - 100 MHz
-     - not measured
+     - from the pin, mean 226.1 ps at SS at the 76 port registers, each within 2.2 ps of that mean
+       (sign-off ``clocks``, seventeenth strip)
 
 Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. ``reg_clk`` is asynchronous to
 ``clk``, and the register port crosses through two-stage synchronizers with held, qualified data.
@@ -257,17 +259,18 @@ Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. ``reg_clk`` is as
 The port budgets count from the mean arrival at the strip's registers, so the chip's tree must
 deliver ``clk`` at the strip's pin earlier, by the strip's mean insertion delay, than at the
 neighbouring blocks' registers.
-The insertion shrinks from SS to FF by about 270 ps, and our tree is balanced at SS only. The
-sign-off ``clocks`` check held every port register within 50 ps of the mean on the seventh strip.
+The insertion shrinks from SS to FF by about 290 ps, and our tree is balanced at SS only. The
+sign-off ``clocks`` check held every port register within 50 ps of the mean on the seventeenth strip (28.6 ps at
+SS, 37.5 ps at FF).
 
 Inside the strip, each slice gets its own repeated trunk along the north band, padded so that the
 slices' registers meet the top's mean. The slice's own insertion delay from its ``clk`` pin is
-291.3 ps at SS, 215.5 ps typical and 172.2 ps at FF (abstract of the seventh slice build).
+291.6 ps at SS, 215.8 ps typical and 172.4 ps at FF (abstract of the seventh slice build
+repeated from an empty build folder).
 
-These figures will move. The tree at the present outline has been balanced only on global-route
-parasitics, where the top's registers came to 918.4 to 1013.7 ps at SS (tenth strip, global
-route). The skew target is 100 ps across the hierarchy, and the seventh strip missed it by about
-2 ps.
+The skew target is 100 ps across the hierarchy, and the seventeenth strip meets it with 69.1 ps
+at SS. Five registers behind one fill gate see a clock slew of up to 83.5 ps at TT, over the 60 ps
+limit (see "Open items").
 
 Resets
 ------
@@ -304,6 +307,9 @@ the next edge. The load-store unit must share ``rst_n`` for this port, dropping 
 outstanding spill writes and fill reads. Where it cannot, the chip must hold ``rst_n`` low until
 the load-store unit is idle. An access whose ``reg_ack`` had not risen when the core reset began
 is performed once after the reset ends. One whose ``reg_ack`` had risen is not performed again.
+Since ``rst_n`` does not clear the register port's ``reg_clk`` side, both resets must be asserted
+at power-up; with ``rst_n`` alone, ``reg_ack`` and ``reg_rdata`` start unknown (seen in the
+four-state reset run, runs/top_signoff.rst, "Seventeenth strip").
 
 Test
 ----
@@ -328,14 +334,14 @@ so it opens them all. Both pins are low in functional operation.
    * - 32 to 39
      - top
      - ``clk``
-     - 753 or 754 (seventh strip)
+     - 753 or 754 (seventeenth strip)
    * - 40
      - top, register port
      - ``reg_clk``
-     - 75 (seventh strip)
+     - 77 (seventeenth strip)
 
-The strip has 28,282 scan flops, and ``make scan-sim-top`` shifted all 41 chains through the
-seventh strip's netlist. The scan flop (SDFH) has only an inverted output, so a chain inverts or
+The strip has 28,284 scan flops, and ``make scan-sim-top`` shifted all 41 chains through the
+seventeenth strip's netlist. The scan flop (SDFH) has only an inverted output, so a chain inverts or
 not by its count of stages. The polarity of each chain is in the summary that ``make
 scan-sim-top`` writes, and it is not part of the hand-off views. Only shift is constrained and
 checked. Capture timing and test patterns are not.
@@ -439,27 +445,25 @@ The databases behind the views come from ``make slice-gds``, ``make top-abstract
 and timing views) and ``make top-gds``. Each runs again only the stages whose inputs changed.
 Results repeat exactly only at a fixed thread count, by default 8 for the slice and 12 for the
 top. From RTL the build takes several hours. The slice views now in the build are the seventh
-slice build's. No top has been routed at the present outline, so no top view can be written at it
-yet.
+slice build's, and the top's come from the seventeenth strip.
 
 Open items
 ----------
 
-Both levels are not signed off. Every open item has a row in signoff/pending, and the README's
+The strip is not signed off. Every open item has a row in signoff/pending, and the README's
 status gives the current figures.
 
-* The slice's sign-off is ``SIGNOFF OPEN`` with 28 checks passing and 10 pins up to 11 ps over
-  the 0.32 ns slew limit at SS (seventh slice build). A routed repair that clears them has not yet
-  routed clean.
-* The top has not been routed at the present outline. The tenth strip's second global route did
-  not converge beside ``u_slice2``'s south-west corner, and blocking the south margins under the
-  slices left 72 buffers without a legal site (eleventh strip placement).
-* The seventh strip's top missed setup by 45.5 ps at SS and hold by 37.9 ps at FF, had 143 pins
-  over the slew limit at SS, and left ``levels`` open because the slice is open (Top sign-off,
-  "Seventh strip run").
-* Across the hierarchy the seventh strip missed setup by 87.3 ps inside ``u_slice2`` and hold by
-  37.9 ps in flat timing, and its ``clk`` skew was 102.3 ps against 100 ps. The 80 ps limit at
-  the slice inputs, which addresses the flat setup miss, has not yet been timed flat.
-* Sign-off's top drop item is open as a fault of the tool, with ``make strip-ir`` standing in,
-  and the whole-strip drop with the virus has not been measured at the present outline.
+* The slice is signed off (``SIGNOFF PASS``, 29 checks, seventh slice build repeated from an
+  empty build folder); its drop item passes on the lighter virus window above, so the slice's
+  drop is not judged at the specified virus.
+* The seventeenth strip misses setup by 357.5 ps at SS on ``launch_ready`` into the launch
+  queue's entry gates, which needs the queue to answer ``launch_ready`` near the west edge; until
+  then the launch port's 550 ps budget does not hold. Its other setup misses are within 49 ps
+  (``cons_ready`` and ``prod_valid`` among them), and hold is met at every corner (Top sign-off,
+  "Seventeenth strip").
+* It has 79 pins over their slew limit at SS, 53 of them the slices' 80 ps input limit, and a
+  clock slew of 83.5 ps at TT on five registers against 60 ps.
+* Across the hierarchy it misses setup by 67.3 ps inside ``u_slice0`` and hold by 4.2 ps inside
+  ``u_slice3`` in flat timing, besides the ``launch_ready`` path.
+* Sign-off's top drop item is open as a fault of the tool, with ``make strip-ir`` standing in.
 * The SRAM views are typical only and their layouts are empty, as above.

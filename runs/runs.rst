@@ -443,3 +443,21 @@ routing is run. Records of each run are beside this table.
      - not run
      - 345 s of global placement; floorplan check passes
      - top region 48.7% of 16,868 um2 at the floorplan; top registers 682.3 to 714.1 ps after the tree stage's balance
+   * - top_route, seventeenth strip's global route (two tries; the first stopped in the antenna step, which is now skipped)
+     - wfb_top
+     - global-route stage, complete (3,256 s)
+     - -391.7 on the global route after the last repair (``launch_ready`` into the launch queue's entry gates); -594.7 before it
+     - not read
+     - -7.8 at FF on the global route; +3.3 after the second repair
+     - not run
+     - 0 in the first route (784,133 um) and the second (845,009 um); one congested tile after each incremental route, left to the detailed router; no route from the start beyond the planned one
+     - top registers 785.2 to 810.7 ps after the second trim; 2,639 + 751 + 287 hold cells
+   * - top_route, seventeenth strip's detailed routing, finishing and sign-off
+     - wfb_top
+     - routed (2,145 s), finished (663 s), GDS, sign-off
+     - -370.2 finished; -357.5 at sign-off (129 endpoints, ``launch_ready``; the other misses within 49 ps)
+     - -10,604.2 finished
+     - -2.85 finished; met at every corner at sign-off (+0.02 at FF)
+     - 0 router violations after 8 iterations (21,698 at the first); drc and lvs pass
+     - 0
+     - 752,439 um of wire; skew 69.1 ps across the strip; 79 slew pins at SS, clock slew 83.5 ps on 5 sinks at TT

@@ -283,3 +283,108 @@ The project's own checks on the same databases (the third slice build and the se
 
 The next steps are a hold and slew repair on the routed database, a balance pad finer than 33 ps,
 and keeping the hold repair's delay cells beside the ports that they serve.
+
+Seventeenth strip
+-----------------
+
+``signoff run signoff/wfb_top.toml -j 12 --record`` on the seventeenth strip (runs/top_route.rst,
+"Seventeenth strip, detailed routing and finishing": the mended RTL, laid out from synthesis by
+the top flow of commit ``03e3908`` on the seventh slice build repeated from an empty build
+folder), at commit ``93560dd``, 21 minutes::
+
+    SIGNOFF FAIL wfb_top (not signed off): 25 passed; failed: clocks, levels; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, record
+
+Passing: lock, size, placement, grid, structure, crossings (7 of 7, with the register port's new
+reset synchronizer), design, parasitics, equiv, corners, bench (16 of 16), coverage, macros, power
+(185.7 mW on ``test=virus,seed=1``), gatesim (24 of 24, BIST on the final netlist), routing, lvs,
+mutants (29 of 30 with survivor 19, as before), rtl, exceptions, constrained, sdc, drc (176 of the
+die's 880 windows), goals and faults. Against the seventh strip, the last top signed off:
+
+* ``slack``: hold is met at every corner (the seventh strip missed by 37.9 ps at FF). Setup
+  misses on 129 endpoints at SS, 8 at TT and 4 at FF::
+
+      fail setup/func/SS: -0.35751 ns (at least 0), launch_ready to u_launch_queue.g_entry[1].u_gate.u_icg/ENA; 129 of 15133 endpoints miss, by 9.416 ns in all
+      fail setup/func/TT: -0.19653 ns (at least 0), launch_ready to u_launch_queue.g_entry[1].u_gate.u_icg/ENA; 8 of 15133 endpoints miss, by 0.722 ns in all
+      fail setup/func/FF: -0.10519 ns (at least 0), launch_ready to u_launch_queue.g_entry[1].u_gate.u_icg/ENA; 4 of 15133 endpoints miss, by 0.3411 ns in all
+
+  Of the 129 at SS, 79 start at ``launch_ready``. On its worst path the input delay counts from the
+  clock reference at 765.2 ps, the entry gate's clock pin arrives at 543.5 ps, and the data path
+  takes 515.6 ps from the pin to the gate enable, about 200 ps of it in wire buffers across the
+  350 um from the west edge. The rest, by start point and worst slack (read in a scratch OpenROAD
+  session on the run's database and SS extraction, not kept): ``cons_ready`` into ``u_slice0``
+  (-48.9 ps, 250 ps from the north pin to the outer slice through a hold buffer and six
+  buffers), ``prod_valid`` into
+  the ring's stage gate enables (-42.6 ps, 8 endpoints, the gates' clock pins 220 ps before the
+  reference), ``allocate_valid_q`` to ``prod_ready`` (-32.3 ps), ``request_slot_q`` into the
+  slot state (-21.0 ps, 33 endpoints, 900 ps of slot decode through a buffer of fanout 35),
+  ``fill_found`` (-7.5 ps), ``capture_beat`` (-3.3 ps) and ``fill_beat0`` (-0.9 ps).
+* ``clocks``: skew and port skew pass (port skew 28.6 ps on ``clk`` at SS against 50 ps); clock
+  slew fails at TT::
+
+      fail slew/func/TT: 83.54 ps (at most 60), u_spill_engine.fill_meta[82]$_DFF_P_/CLK; 5 of 6114 pins over
+
+  The five are ``fill_meta[71]`` to ``[73]`` (64.9 ps) and ``fill_meta[79]`` and ``[82]`` (83.1
+  and 83.5 ps), behind two leaf buffers of the fill gate ``g_fill_gate[2]`` at x 382 um whose other
+  sinks stand beside them (32 to 35 ps); these five stand 21 to 25 um to the west. The row is now
+  in signoff/pending.
+* ``levels`` failed on its stale pending row only (the slice's own run now passes), and the row is
+  removed.
+* ``electrical``: 79 pins over their slew limit at SS, 25 at TT and 13 at FF (seventh strip: 143,
+  101 and 133). 53 of those at SS are the slices' own 80 ps input limit: ``feed_spill_in`` of
+  ``u_slice1`` and ``u_slice2`` (32 pins, worst 169.6 ps) and ``spine_fill`` of ``u_slice2``
+  (21 pins, worst 92.3 ps), driven by the top across the channels; the others are data nets of the
+  global-route repair at 0.32 ns (``place16081/A`` 0.404 ns at SS).
+* ``ir``: VDD 2.438% (17.1 mV at ``u_slice3``) and VSS 1.923% against 1.9%, with each slice's
+  current drawn at its strap midpoints, the fault of the tool that keeps this item open. The
+  map runs/img/wfb_top_ir_virus.png is redrawn from this run (scripts/ir_map.py).
+
+After the pending rows were brought to these figures (the clock slew row added, the levels row
+removed; commit ``e2741e8``), ``signoff run signoff/wfb_top.toml -j 10 --record --out
+build/signoff/wfb_top_r2`` on the same databases, 31 minutes::
+
+    SIGNOFF OPEN wfb_top (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, record
+
+with every figure in runs/signoff.csv unchanged.
+
+The project's own checks on the same databases (the seventh slice build and the seventeenth strip):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``make layout-check``
+     - PASS: slice utilization 53.2%; channels 8.088 and 8.040 um; SLVT 16.7% of the strip's
+       150,220 logic cells (13.3% at the top, 18.1% in the slice)
+   * - ``make clock-skew``
+     - PASS: 69.1 ps at SS over 28,246 sinks (690.2 to 759.3 ps: the top's registers 690.2 to
+       743.6, its SRAMs 700.5 to 710.0, the slices' registers 706.1 to 759.3), 58.6 ps at FF
+       (seventh strip: 102.3 and 102.5 ps)
+   * - ``make flat-timing``
+     - FAIL: func SS setup -368.2 ps at the top (``launch_ready``), -67.3 ps inside ``u_slice0`` and
+       -38.1 ps inside ``u_slice3`` (``u_return.head[168]``), hold met (+17.7 ps); func FF setup
+       -108.4 ps at the top, hold -4.2 ps inside ``u_slice3`` (``u_write.north_data[54]``), -0.6 ps
+       inside ``u_slice0`` and -0.5 ps at the top; shift mode meets setup and has the same hold
+   * - ``make strip-ir``
+     - PASS: 0.664% VDD and 0.626% VSS at the top (limit 1.9%), worst on an SRAM clock pad buffer,
+       with each slice's current spread over its straps
+   * - ``make strip-drop``
+     - PASS: 0.808% VDD and 0.780% VSS over the whole strip at virus power (1.010% and 0.975% at
+       1.25 times; limits 2.4% and 3%), runs/img/wfb_strip_ir_virus.png
+   * - ``make scan-sim-top``
+     - PASS: 41 chains, 28,284 flops, 4,620 shifts
+   * - ``make xprop-sim``
+     - FAIL as it stood: the run with ``rst_n`` alone from an all-X start stopped on its first
+       check, ``reg_ack`` not low in reset, and then at the watchdog (20,000 ns), since the
+       register port's ``reg_clk`` side is now cleared by ``reg_rst_n`` alone and so stays
+       unknown; the run with both resets passed (2,827 cycles). That case stated the behaviour
+       before the register port mend. It now starts from both resets, as the interface note now
+       asks at power-up, and applies ``rst_n`` alone later for 17 cycles with ``reg_rst_n`` high,
+       with an ID read raised in that reset and answered after it. A first try of it failed at
+       266 ns on ``prod_ready`` and ``cons_req_ready`` because the bench asserted ``rst_n`` at the
+       falling edge where it also checked them; the reset is now asserted between edges and
+       checked from the next falling edge, as at power-up. PASS then, on the same netlists: both
+       resets 2,827 cycles, ``rst_n`` alone 3,117 cycles and 9 register accesses, 12 records
+       written, launched and read, 7 spilled and refilled (56 s). ``make xprop-sim-selftest``
+       still fails its reset-less ``launch_valid`` netlist (12,351 unknown values)

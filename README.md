@@ -72,13 +72,14 @@ Figures in the table come from these runs:
   build repeated from an empty build folder (runs/slice_route.rst and runs/slice_signoff.rst,
   "Seventh slice build from an empty build folder"): `SIGNOFF PASS`, 29 checks;
 * bench figures: `make ci` at this commit;
-* top: `signoff run signoff/wfb_top.toml --record` at commit `SIGNOFF_COMMIT` on the seventeenth
+* top: `signoff run signoff/wfb_top.toml --record` at commit `e2741e8` on the seventeenth
   strip, built with this commit's flow (runs/top_route.rst and runs/top_signoff.rst, "Seventeenth
-  strip"): SIGNOFF_VERDICT;
+  strip"): `SIGNOFF OPEN`, 26 checks pass, and ir, slack, clocks and electrical are open;
 * drop: that run's `ir` item, and `make strip-ir` and `make strip-drop` on it and the slice's
   sign-off run;
 * own checks across the hierarchy (`make layout-check clock-skew flat-timing scan-sim-top
-  xprop-sim`) on the seventeenth strip and the seventh slice build.
+  xprop-sim`, the last with this commit's four-state bench) on the seventeenth strip and the seventh
+  slice build.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -94,8 +95,8 @@ Figures in the table come from these runs:
 | SLVT share of cells | at most 35% | 16.7% of the strip's logic cells (seventeenth strip) | `make layout-check` |
 | skew in the `clk` domain | at most 100 ps | 69.1 ps at SS, 58.6 ps at FF over 28,246 sinks (seventeenth strip) | `make clock-skew` |
 | static IR drop at 1.25 times virus power | 3% per rail over the strip (1.9% top, 0.5% slice) | open: every figure here is on the `test=virus` window, which holds 670 producer records and 710 reads in 2,000 cycles where the specified virus has 1,000 of each (signoff/pending, `virus_window`). On that window: slice 0.337/0.301% (seventh build, signed off again at `fb7561f`); top 2.438/1.923% with each slice's current drawn at its strap midpoints (sign-off, seventeenth strip), 0.664/0.626% with it spread over the straps (`make strip-ir`); whole strip 0.808/0.780% at virus power, 1.010/0.975% at 1.25 times (`make strip-drop`, seventeenth strip) | sign-off `ir` (top: tool fault, open), `make strip-ir`, `make strip-drop` |
-| scan shift through every chain | every chain shifts | top 41 chains pass (seventh strip), slice 8 chains and 5,545 flops pass (seventh slice build) | `make scan-sim-top scan-sim-slice` |
-| control outputs known after reset | no X | pass, both resets | `make xprop-sim` |
+| scan shift through every chain | every chain shifts | top 41 chains and 28,284 flops pass (seventeenth strip), slice 8 chains and 5,545 flops pass (seventh slice build) | `make scan-sim-top scan-sim-slice` |
+| control outputs known after reset | no X | pass after both resets at power-up and after a later core reset alone (seventeenth strip); both resets are needed at power-up since the register port mend | `make xprop-sim` |
 | strip shape | about 6:1, under 100 um tall | 879.34 x 98.82 um, 8.9:1, because the slices stand at 52% and the height stays under two bump pitches | doc/plan.rst |
 
 Closed: the specification, the design review table with rows for the first full pass's findings,
@@ -111,21 +112,24 @@ over their straps (`make strip-ir`, standing in for sign-off's top drop item), `
 
 Open (each in signoff/pending with its figure, where sign-off judges it):
 
-* the strip on the mended RTL: the seventeenth strip has not been routed or signed off, so the
-  top's timing, skew, slew, the checks across the hierarchy and the table's top figures are still
-  the seventh strip's, on the RTL before the mends. The floorplan fixes for the sixteenth strip's
-  router violations and the global-route change have not yet been through detailed routing;
-* the `launch_ready` path into the launch queue (-165.7 ps placed on the seventeenth strip),
-  which needs the queue to answer `launch_ready` near the west edge, a change to the RTL and the
-  plan;
+* the `launch_ready` path into the launch queue's entry gates (-357.5 ps at SS on the seventeenth
+  strip's sign-off), which needs the queue to answer `launch_ready` near the west edge, a change
+  to the RTL and the plan;
+* the other setup misses of the seventeenth strip, within 49 ps (`cons_ready` into `u_slice0`,
+  `prod_valid` into the ring's stage gates, five register paths in the top), and inside the outer
+  slices in flat timing (-67.3 ps in `u_slice0`, hold -4.2 ps in `u_slice3`);
+* slew: 79 pins at SS (53 of them the slices' 80 ps input limit on the inputs that the top drives
+  across the channels) and the clock slew of five registers behind one fill gate (83.5 ps at TT
+  against 60 ps);
+* a repair stage on the routed top. Two scripts stand outside the flow and CI as the record of
+  their trials: flow/wfb_top/hold_eco.tcl ran on the fourth strip (commit `c253bc1`) and stopped in
+  detailed routing, and flow/wfb_top/route_eco.tcl chose its edits on the seventh strip, built with
+  the flow of commit `2d41272` (setup -45.4 to -9.9 ps and hold -37.9 to +0.2 ps, estimated), but
+  has not applied them. Neither has run on the seventeenth strip;
 * the drop target, judged on a virus window with about two thirds of the specified virus's writes
   and reads, since the clock gates are their registers' only load enables (signoff/pending,
   `virus_window`; runs/power_virus.rst, "Window against the specified virus");
-* a repair stage on the routed top: flow/wfb_top/route_eco.tcl chose its edits on the seventh
-  strip, built with the flow of commit `2d41272` (setup -45.4 to -9.9 ps and hold -37.9 to
-  +0.2 ps, estimated), but has not applied them and is not a flow stage;
-* sign-off's drop item at the top (a fault of the tool, above), and the whole-strip drop with the
-  virus on the new outline, which neither `make strip-ir` nor sign-off has measured yet;
+* sign-off's drop item at the top (a fault of the tool, above; `make strip-ir` stands in);
 * the drop ECO of the hand-off: `make eco-slice` runs on the seventh slice build, which this
   commit's slice flow makes, and finds the slice's hot spots on the sign-off map; its straps and
   vias alone bring the worst pin from 2.367 to 1.276 mV on a copy; the whole ECO ran three times
@@ -135,9 +139,8 @@ Open (each in signoff/pending with its figure, where sign-off judges it):
   taken out before those nets are routed again); that run's second router call stood at 18
   violations after five passes and was stopped, so there is no routed ECO database or drop map
   after it yet (doc/plan.rst, "Hot spots and the drop ECO"); the top's ECO is not written;
-* `make handoff` has not been run on a strip at the new outline (no such strip is signed off, and
-  none has a GDS);
-* the skew across the strip, not measured on the new slice;
+* a signed-off hand-off: `make handoff` runs on the seventeenth strip, but that strip is not
+  signed off;
 * the top's mutant survivor 19 (`u_slice2`'s BIST background stuck at zero), which no behaviour
   that the interface note states shows at the top's ports (doc/plan.rst, known weaknesses); the
   top's mutants check passes at 29 of 30, and 20 of 20 in its control draw.
@@ -181,8 +184,9 @@ with a MANIFEST of checksums. None of them is committed.
 | constraints by mode | wfb_slice.{func,shift}.sdc, wfb_top.{func,shift}.sdc | `write_sdc` after reading constraints/ |
 
 The target stops when a view is missing or empty, or when the top's slice differs from the slice
-in outline or pins. It has not been run on the sixteenth strip, the first top at the slice's
-167.4 um outline, so no hand-off has been made yet. The SRAM views are
+in outline or pins. On the seventeenth strip and the seventh slice build it wrote all 17
+views and found the top's four slices equal to the slice in outline and 2,224 pin shapes (HANDOFF
+PASSED, about 2 minutes); the strip is not signed off, so that hand-off is not a release. The SRAM views are
 typical-only, so every timing view and figure that rests on them is an estimate. The chip team's
 notes are in doc/integration.rst.
 
